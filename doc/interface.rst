@@ -1,0 +1,186 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and ordering rules
+   ==========================================================================
+
+======================
+Touba-DEMOD interface
+======================
+
+1. Ports
+========
+
+The block's ports are listed below by side. Widths are in bits. Timing
+budgets are those of the specification, section 3, and the SDC files in
+constraints/.
+
+========  =================  =====  ===  ========  ================================================
+Side      Port               Width  Dir  Clock     Function
+========  =================  =====  ===  ========  ================================================
+West      rx_fclk            1      in             forwarded DDR clock, 50 MHz
+West      rx_i               12     in   rx_fclk   symbol I, two's complement, both edges
+West      rx_q               12     in   rx_fclk   symbol Q, two's complement, both edges
+West      rx_valid           1      in   rx_fclk   symbol present
+West      rx_start           1      in   rx_fclk   first symbol of a burst (pilot 0 of slot 0)
+West      rx_tag             2      in   rx_fclk   carrier of the symbol
+East      llr_data           30     out  core_clk  LLR b in bits 6b+5:6b, b = 0 to 4
+East      llr_tag            3      out  core_clk  [1:0] carrier, [2] drop marker
+East      llr_valid          1      out  core_clk  word present
+East      llr_ready          1      in   core_clk  decoder takes the word
+North     snr_data           16     out  core_clk  burst SNR in dB, Q8.8, two's complement
+North     snr_tag            2      out  core_clk  carrier
+North     snr_valid          1      out  core_clk  report present
+North     snr_ready          1      in   core_clk  modulator takes the report
+North     s_axi_awaddr       14     in   cfg_clk   write address (byte)
+North     s_axi_awvalid      1      in   cfg_clk
+North     s_axi_awready      1      out  cfg_clk
+North     s_axi_wdata        32     in   cfg_clk
+North     s_axi_wstrb        4      in   cfg_clk   byte enables
+North     s_axi_wvalid       1      in   cfg_clk
+North     s_axi_wready       1      out  cfg_clk
+North     s_axi_bresp        2      out  cfg_clk   OKAY (0) or SLVERR (2)
+North     s_axi_bvalid       1      out  cfg_clk
+North     s_axi_bready       1      in   cfg_clk
+North     s_axi_araddr       14     in   cfg_clk   read address (byte)
+North     s_axi_arvalid      1      in   cfg_clk
+North     s_axi_arready      1      out  cfg_clk
+North     s_axi_rdata        32     out  cfg_clk
+North     s_axi_rresp        2      out  cfg_clk   OKAY (0) or SLVERR (2)
+North     s_axi_rvalid       1      out  cfg_clk
+North     s_axi_rready       1      in   cfg_clk
+South     core_clk           1      in             104 MHz
+South     cfg_clk            1      in             52 MHz, rising edges aligned with core_clk
+South     scan_clk           1      in             25 MHz, scan shift
+South     core_rst_n         1      in   async     core domain reset, active low
+South     cfg_rst_n          1      in   async     cfg domain reset, active low
+South     rx_rst_n           1      in   async     receive domain reset, active low
+South     test_mode          1      in   static    scan clocks and reset bypass
+South     scan_en            1      in   scan_clk  scan shift enable
+South     scan_in            16     in   scan_clk  chain inputs
+South     scan_out           16     out  scan_clk  chain outputs (low in functional RTL)
+========  =================  =====  ===  ========  ================================================
+
+2. Receive interface
+====================
+
+The front end sends one 28-bit symbol on every edge of rx_fclk. rx_i, rx_q,
+rx_valid, rx_start and rx_tag of one symbol change together, and are held
+from 2.0 ns before to 2.0 ns after the edge on which the block samples them.
+rx_start marks pilot 0 of slot 0 of a burst of the tagged carrier. A burst
+must carry BURST_LEN slots of 128 symbols. Symbols of different carriers may
+be interleaved in any order. Symbols with rx_valid low are ignored.
+
+The receive port accepts symbols from the 12th rising edge of rx_fclk after
+rx_rst_n rises, and after a core reset from the later of the 16th core_clk
+rising edge after core_rst_n rises and the 3rd rx_fclk rising edge after
+that.
+
+3. LLR and SNR streams
+======================
+
+Both streams follow the valid/ready rule: a word moves at a core_clk rising
+edge at which valid and ready are both high, and a presented word, with its
+tag, does not change until it moves. Valid may rise without waiting for ready.
+Every admitted slot of a carrier gives 124 data words in symbol order, and
+every dropped slot gives one drop marker (llr_tag[2] high, llr_data zero) in
+its place. The order between carriers is free. An SNR report is sent for each
+burst that had at least one complete pilot block. Both valid outputs are low
+while the core domain is in reset.
+
+4. Register map
+===============
+
+The AXI4-Lite address space is 16 KB in four regions of 4 KB. Accesses are
+32-bit and word-aligned; the two low address bits are ignored. Write strobes
+select bytes in registers, tables and the coefficient window. The map of the
+regions is below.
+
+===============  ============================  ======  =========================================
+Address          Region                        Access  Contents
+===============  ============================  ======  =========================================
+0x0000-0x0FFF    registers                     RW/RO   section 4.1
+0x1000-0x10FC    constellation tables          RW      table t, point k at 0x1000 + 0x80 t + 4 k
+0x2000-0x29FC    coefficient window            RW      word W (0 to 639) at 0x2000 + 4 W
+0x3000-0x37FC    pilot window                  RO      word P = 128 c + m at 0x3000 + 4 P
+===============  ============================  ======  =========================================
+
+Addresses in a region beyond its contents read 0 and ignore writes in the
+register and table regions, and end with SLVERR in the two windows.
+
+4.1 Registers
+-------------
+
+The registers are listed below. Fields not listed read 0 and ignore writes.
+
+======  ============  ======  ========  ========================================================
+Offset  Name          Access  Reset     Fields
+======  ============  ======  ========  ========================================================
+0x000   CAPABILITY    RO      see text  [3:0] NUM_LANES, [7:4] carriers (4), [11:8] classes (5)
+0x004   CARRIER_EN    RW      0         [3:0] carrier c enabled (global group)
+0x008   MODULATION    RW      0         [3:0] carrier c: 0 = 16QAM (table 0), 1 = 32APSK (table 1)
+0x00C   CLASS_SEL     RW      0         [4c+2:4c] class (0 to 4) of carrier c
+0x010   BURST_LEN     RW      0         [8c+7:8c] slots per burst of carrier c, 0 means 256
+0x014   STATUS        RO      0         [3:0] carrier c busy (not idle), [4] receive FIFO live,
+                                        [5] core up, [12:8] class c busy
+0x018   RX_DROPS      RO      0         [7:0] FIFO words dropped on the receive side
+0x020   SLOT_DROPS0   RO      0         [15:0] dropped slots of carrier 0 (SLOT_DROPS1 to 3 at
+                                        0x024, 0x028, 0x02C)
+0x030   NOISE_VAR0    RO      0         [27:0] noise variance V of carrier 0 (1 to 3 at 0x034,
+                                        0x038, 0x03C)
+0x040   SNR_LOST      RO      0         [8c+7:8c] reports of carrier c replaced before sent
+======  ============  ======  ========  ========================================================
+
+SNR_LOST holds four 8-bit counters, carrier c in bits 8c+7:8c, of reports
+replaced before they were sent. All counters wrap. A write to CLASS_SEL with
+any field above 4 is refused with SLVERR and changes nothing. MODULATION and
+BURST_LEN form the carrier group and CARRIER_EN and the tables the global
+group (specification, section 11). Status registers are copies from the core
+domain. RX_DROPS, SLOT_DROPS, NOISE_VAR, SNR_LOST and STATUS bits 3:0 and
+12:8 read 0 while the core is in reset.
+
+4.2 Constellation tables
+------------------------
+
+Table t (0 for 16QAM, 1 for 32APSK), point k (0 to 31) is at 0x1000 + 0x80 t
++ 4 k, with Si in bits 7:0 and Sq in bits 15:8, each two's complement with
+128 standing for 1.0. Bits 31:16 read 0.
+
+4.3 Coefficient and pilot windows
+---------------------------------
+
+Coefficient word W = 128 c + 8 a + m holds taps 2m (bits 15:0) and 2m + 1
+(bits 31:16) of class c, anchor a. Pilot word P = 128 c + m holds the newest
+estimate written for block index m mod 128 of carrier c: Ei in bits 15:0 and
+Eq in bits 31:16. Window accesses take a few core_clk cycles, and end with
+SLVERR while the core domain is in reset, and for a coefficient write to a
+busy class (specification, section 11.2).
+
+5. Requests that meet
+=====================
+
+The outcome wherever two requests can meet on one address or resource is
+given below.
+
+==================================  =====================================================
+Requests                            Outcome
+==================================  =====================================================
+AXI write and read in one cycle     The slave serves one transfer at a time. When a
+                                    write (address and data) and a read are both waiting
+                                    in one cycle, the write goes first, so a read of the
+                                    same register returns the new value.
+AXI write address before its data   The slave waits for both; either may come first.
+coefficient host write against      They never meet on one word: a class that the
+anchor read                         interpolator may read is busy, and writes to it are
+                                    refused with SLVERR.
+coefficient host read against       Different ports; both are served in the same cycle.
+anchor read
+pilot host read against estimator   One port. The estimator's write goes first; the read
+write                               waits one cycle and returns the word as written.
+symbol buffer write against drain   Never the same entry: the drain reads only slots
+read                                whose window has closed, and the framer never writes
+                                    over an entry that has not been read.
+configuration write against the     The core uses shadows that load only while the
+datapath                            carriers concerned are idle (CLASS_SEL: from the
+                                    carrier's next window close).
+two SNR reports of one carrier      The newer replaces the older, and SNR_LOST counts it.
+==================================  =====================================================
