@@ -73,7 +73,7 @@ be interleaved in any order. Symbols with rx_valid low are ignored.
 The receive port accepts symbols from the 12th rising edge of rx_fclk after
 rx_rst_n rises, and after a core reset from the later of the 16th core_clk
 rising edge after core_rst_n rises and the 3rd rx_fclk rising edge after
-that.
+that. Symbols that arrive earlier may be discarded.
 
 3. LLR and SNR streams
 ======================

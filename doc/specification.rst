@@ -66,10 +66,13 @@ Crossing FIFO entries (2 symbols)      8
 LLR output queue words                 32
 =====================================  ===========
 
-``NUM_LANES`` sets the number of equalizer lanes (1 or 2, default 2). It is
-the sizing parameter of the block and is read by the host from the
-capability register. With one lane the block demaps at most 52 Msym/s, and
-the interface is then limited to two carriers and 50 Msym/s in total.
+``NUM_LANES`` sets the number of equalizer lanes (1 or 2). It is the sizing
+parameter of the block and is read by the host from the capability register.
+It is set to the value whose synthesized cell count comes nearest 90,000
+cells: the first synthesis gave about 171,000 cells with two lanes and about
+128,000 with one (runs/sizing.rst), so the block is built with one lane. With
+one lane the block demaps at most 52 Msym/s, and the interface is then
+limited to two carriers and 50 Msym/s in total.
 
 3. Clocks, modes and resets
 ===========================
@@ -206,13 +209,15 @@ synchronized write pointer every cycle, the output register is emptied, and
 ``core_live`` is clear. The read side moves to ACTIVE when it has spent at
 least 12 cycles in ALIGN and the synchronized rx_live is set. In ACTIVE,
 core_live is set and words are read. A move from ACTIVE to ALIGN pulses
-``rx_restart`` to the framer. No word held in the FIFO before either reset is
-read after it.
+``rx_restart`` to the framer. The read side learns of a receive reset
+through the synchronizer, so it may still read one word written before that
+reset, in the two core_clk cycles before rx_restart. No other word held in
+the FIFO before either reset is read after it.
 
 After rx_rst_n rises, the receive port accepts symbols from the 12th rising
 edge of rx_fclk on, while core_clk runs. After core_rst_n rises, it accepts
 them from the later of the 16th core_clk rising edge and the following 3rd
-rx_fclk rising edge. Symbols that arrive earlier are discarded.
+rx_fclk rising edge. Symbols that arrive earlier may be discarded.
 
 5.4 Crossing bounds
 -------------------
@@ -638,7 +643,9 @@ returns the new estimate.
 ==========================
 
 With two lanes the drain issues one symbol a cycle, 104 Msym/s against the
-interface's 100 Msym/s peak. The testbench's workload prints
+interface's 100 Msym/s peak. With one lane it issues one symbol every second
+cycle, 52 Msym/s against the 50 Msym/s that the interface is then limited
+to. The testbench's workload prints
 ``FIGURE throughput_msym_s X`` (LLR words per microsecond over a window in
 which admitted slots are waiting and llr_ready is high), ``FIGURE lanes N``
 (read from the capability register) and ``FIGURE pilot_to_llr_cycles N``.
