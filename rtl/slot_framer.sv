@@ -108,6 +108,10 @@ module slot_framer (
   logic [3:0][7:0]  slot_index;
   logic [3:0][6:0]  position;
   logic [3:0]       writing;
+
+  // Admitted slots per carrier are capped at the interpolator's queue depth
+  localparam logic [4:0] ADMIT_CAP = 5'd10;
+
   logic [3:0][4:0]  admitted;
   logic [3:0]       pending_write;
   logic [3:0]       pilot_out;
@@ -154,7 +158,7 @@ module slot_framer (
     // The write issued last cycle is not yet in ring_free
     assign pending_write[c] = wr_valid & (wr_carrier == 2'(c));
     assign free_ok          = (ring_free[c] > {12'd0, pending_write[c]});
-    assign admit_ok         = ~admitted[c][4];
+    assign admit_ok         = (admitted[c] < ADMIT_CAP);
 
     // Data symbols
     assign slot_admit = continuing & is_first_data & admit_ok & free_ok;

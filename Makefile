@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis and layout of touba_demod
+# ------------------------------------------------------------------------------
+
+NUM_LANES     ?= 1
+THREADS       ?= 8
+
+DESIGN_TOP    := touba_demod
+RTL_FILE_LIST ?= rtl/files.f
+BUILD         := build
+SYNTH_DIR     := $(BUILD)/synth
+FLOW_DIR      := $(BUILD)/flow
+KIT_DIR       := $(BUILD)/kit
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn scan place picture check-floorplan clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# ==============================================================================
+# Kit views
+# ==============================================================================
+
+PLATFORM      := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES    := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+TECH_LEF      := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF      := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+RC_SETTINGS   := $(PLATFORM)/setRC.tcl
+LIB_SLOW      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_LIBS     := $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name)_TT_1p8V_25C.lib)
+SRAM_LEFS     := $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name).lef)
+
+# Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew limit
+# on address and mask pins, which no driver meets; the constraints hold a
+# limit of their own. The LEF gains a gate area on each input pin, so that
+# antenna repair protects the nets into the macros.
+$(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stamp changes only when the content of its inputs or settings changes,
+# so a stage is redone on new content and never on a new date alone.
+# $(call stamp,file,inputs,settings)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+RTL_FILES     = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[-+]/d' -e '/^[[:space:]]*$$/d' $(RTL_FILE_LIST))
+SDC_FUNC      := constraints/touba_demod_func.sdc
+SDC_SHIFT     := constraints/touba_demod_shift.sdc
+SDC_FILES     := $(SDC_FUNC) $(SDC_SHIFT) constraints/touba_demod_common.sdc
+NETLIST       := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.sum: FORCE | $(SRAM_LIBS)
+	$(call stamp,$@,$(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SRAM_LIBS),NUM_LANES=$(NUM_LANES) $(RTL_FILE_LIST))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sum $(SRAM_LIBS)
+	DESIGN_TOP=$(DESIGN_TOP) RTL_FILE_LIST=$(RTL_FILE_LIST) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) \
+	NUM_LANES=$(NUM_LANES) THREADS=$(THREADS) LIB_SLOW=$(LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS)" TECH_LEF=$(TECH_LEF) \
+	DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*" \
+	SDC_READ_DIR=$(SYNTH_SDC_DIR) \
+	$(synthesize) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.txt
+	cat $(SYNTH_DIR)/unit_cells.txt
+
+# ==============================================================================
+# Layout stages
+# ==============================================================================
+
+export TECH_LEF CELL_LEF RC_SETTINGS LIB_SLOW SDC_FUNC FLOW_DIR
+
+STAGE_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
+
+# $(call layout,stage,script,input)
+define layout
+	@mkdir -p $(FLOW_DIR)
+	SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" NETLIST=$(NETLIST) $(if $(3),STAGE_INPUT=$(3)) \
+	$(call layout_stage,$(2),$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn:       $(FLOW_DIR)/2_pdn.odb
+scan:      $(FLOW_DIR)/3_scan.odb
+place:     $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/1_floorplan.sum: FORCE | $(NETLIST) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call stamp,$@,$(NETLIST) $(STAGE_COMMON) flow/floorplan.tcl)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sum
+	$(call layout,1_floorplan,flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_pdn.sum: FORCE | $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,$@,$(FLOW_DIR)/1_floorplan.odb $(STAGE_COMMON) flow/pdn.tcl)
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.sum
+	$(call layout,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb)
+
+$(FLOW_DIR)/3_scan.sum: FORCE | $(FLOW_DIR)/2_pdn.odb
+	$(call stamp,$@,$(FLOW_DIR)/2_pdn.odb $(STAGE_COMMON) flow/scan_swap.tcl)
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.sum
+	$(call layout,3_scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_pdn.odb)
+
+$(FLOW_DIR)/4_place.sum: FORCE | $(FLOW_DIR)/3_scan.odb
+	$(call stamp,$@,$(FLOW_DIR)/3_scan.odb $(STAGE_COMMON) flow/place.tcl flow/scan_stitch.tcl)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sum
+	$(call layout,4_place,flow/place.tcl,$(FLOW_DIR)/3_scan.odb)
+
+# ==============================================================================
+# Checks and pictures
+# ==============================================================================
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	DEF=$(FLOW_DIR)/4_place.def SRAM_LEFS="$(SRAM_LEFS)" \
+	$(call view_script,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+
+picture: $(FLOW_DIR)/4_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/4_place.def IMAGE=$(BUILD)/layout.png SRAM_LEFS="$(SRAM_LEFS)" \
+	$(call view_script,scripts/picture.tcl,$(FLOW_DIR)/picture.log)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KIT_DIR)

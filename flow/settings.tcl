@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------------------
+# settings.tcl : every number of the layout flow, by stage
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Design and kit
+# ==============================================================================
+
+set design_top          touba_demod
+set place_site          unithd
+set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
+set lockup_master       sky130_fd_sc_hd__dlxtn_1
+set symbol_bank_master  sky130_sram_2kbyte_1rw1r_32x512_8
+set small_sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Cells that repair and placement may not use
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+}
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Outline (um): 1.6 to 1, long side east-west
+set die_width           3920.0
+set die_height          2450.0
+set core_margin         10.0
+
+# Routing tracks: layer x_offset x_pitch y_offset y_pitch
+set track_table {
+    li1   0.23  0.46  0.17  0.34
+    met1  0.17  0.34  0.17  0.34
+    met2  0.23  0.46  0.23  0.46
+    met3  0.34  0.68  0.34  0.68
+    met4  0.46  0.92  0.46  0.92
+    met5  1.70  3.40  1.70  3.40
+}
+set signal_layers       met1-met4
+set clock_layers        met3-met4
+
+# Macro grid: x on the met4 pitch, the top edge 0.8 um above a 6.9 um line
+set macro_x_grid        0.92
+set macro_top_grid      6.9
+set macro_top_offset    0.8
+
+# Symbol buffer: two rows of four banks around one read channel
+set bank_west_band      230.0
+set bank_south_band     250.0
+set bank_channel        70.0
+set bank_read_channel   120.0
+
+# Pilot and coefficient macros: one row under the north edge
+set small_west_band     150.0
+set small_north_channel 80.0
+set small_channel       70.0
+
+# Keep-out around every macro, free of cells and rows
+set macro_keepout       10.0
+
+# Receive capture fence at the west pins, centred on the receive pins
+set rx_centre           1225.0
+set rx_fence_width      150.0
+set rx_fence_height     800.0
+set rx_fence_units      {u_rx_capture u_rx_fifo u_rx_clk_mux u_rx_rst}
+
+# Pins: layer, pitch and the centre of each group along its edge (um)
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set pin_length          2.0
+set rx_pin_pitch        8.0
+set llr_pin_pitch       10.0
+set llr_pin_centre      1215.0
+set axi_pin_pitch       6.0
+set axi_pin_centre      1000.0
+set snr_pin_pitch       10.0
+set snr_pin_centre      3450.0
+set south_pin_pitch     20.0
+set clock_pin_centre    1960.0
+set scan_pin_pitch      40.0
+
+# Taps
+set tap_distance        14.0
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+set rail_width          0.48
+set rail_pitch          5.44
+set met4_strap_width    1.6
+set met4_strap_pitch    27.14
+set met4_strap_offset   13.57
+set met5_strap_width    1.6
+set met5_strap_pitch    27.2
+set met5_strap_offset   13.6
+set macro_grid_halo     2.0
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set scan_chain_count    16
+set scan_balance_limit  0.05
+set scan_stripe_width   120.0
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set place_density       0.62
+set place_timing_driven 0
+set place_seed          1
+set place_max_fanout    24
+set setup_margin        0.0
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+set check_max_utilization 0.68
+set check_min_channel     60.0

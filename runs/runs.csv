@@ -1,0 +1,7 @@
+run,stage,num_lanes,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+place_first_rtl,place,2,-0.218,-3.603,0.660,,,5785757,180387
+place_first_rtl,place,1,-0.113,-1.025,0.356,,,5233517,139138
+place_first_rtl_free_scan,place,2,-0.089,-0.223,0.702,,,5751593,180387
+place_first_rtl_free_scan,place,1,-0.317,-3.278,0.354,,,5220706,139138
+place_first_rtl_layers,place,2,0.081,0.000,0.538,,,5754428,180387
+place_first_rtl_layers,place,1,-0.114,-0.270,0.333,,,5199105,139138
