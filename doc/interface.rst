@@ -128,6 +128,7 @@ Offset  Name          Access  Reset     Fields
 0x030   NOISE_VAR0    RO      0         [27:0] noise variance V of carrier 0 (1 to 3 at 0x034,
                                         0x038, 0x03C)
 0x040   SNR_LOST      RO      0         [8c+7:8c] reports of carrier c replaced before sent
+0x044   PILOT_PTR     RO      0         [8c+6:8c] pilot store pointer that carrier c writes next
 ======  ============  ======  ========  ========================================================
 
 SNR_LOST holds four 8-bit counters, carrier c in bits 8c+7:8c, of reports
@@ -135,7 +136,7 @@ replaced before they were sent. All counters wrap. A write to CLASS_SEL with
 any field above 4 is refused with SLVERR and changes nothing. MODULATION and
 BURST_LEN form the carrier group and CARRIER_EN and the tables the global
 group (specification, section 11). Status registers are copies from the core
-domain. RX_DROPS, SLOT_DROPS, NOISE_VAR, SNR_LOST and STATUS bits 3:0 and
+domain. RX_DROPS, SLOT_DROPS, NOISE_VAR, SNR_LOST, PILOT_PTR and STATUS bits 3:0 and
 12:8 read 0 while the core is in reset.
 
 4.2 Constellation tables
@@ -150,8 +151,10 @@ Table t (0 for 16QAM, 1 for 32APSK), point k (0 to 31) is at 0x1000 + 0x80 t
 
 Coefficient word W = 128 c + 8 a + m holds taps 2m (bits 15:0) and 2m + 1
 (bits 31:16) of class c, anchor a. Pilot word P = 128 c + m holds the newest
-estimate written for block index m mod 128 of carrier c: Ei in bits 15:0 and
-Eq in bits 31:16. Window accesses take a few core_clk cycles, and end with
+estimate that carrier c wrote at store pointer m: Ei in bits 15:0 and Eq in
+bits 31:16. Each carrier writes its pilot block estimates in arrival order,
+from pointer 0 after a core reset, wrapping after 127, across bursts.
+PILOT_PTR gives the pointer that each carrier writes next. Window accesses take a few core_clk cycles, and end with
 SLVERR while the core domain is in reset, and for a coefficient write to a
 busy class (specification, section 11.2).
 

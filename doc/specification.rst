@@ -304,7 +304,7 @@ when the global configuration loads (section 11), which happens only while
 every carrier is idle, and it then empties every ring.
 
 A slot is admitted at its first data symbol when the carrier has fewer than
-16 admitted slots that the interpolator has not finished draining. Each data
+10 admitted slots that the interpolator has not finished draining. Each data
 symbol of an admitted slot is written to the ring if the ring has a free
 entry. If it has none, the slot is aborted: the ring's write pointer returns
 to the slot's first entry and the rest of the slot is discarded. A slot that
@@ -312,29 +312,38 @@ is not admitted, or aborted, is dropped. Dropping is always of a whole slot.
 Each dropped slot increments the carrier's 16-bit SLOT_DROPS counter, which
 wraps. The data of a slot is never overwritten before it is read.
 
-The cap of 16 slots bounds the interpolator's queue of closed slots (8.1).
+The cap of 10 slots equals the depth of the interpolator's queue of closed
+slots (8.1). At a burst end every admitted slot of the carrier closes at
+once, so a smaller queue could overflow. Without backpressure a carrier
+holds 9 admitted slots: the one draining and the eight behind the block that
+closed its window.
 
 6.4 Longest llr_ready low time
 ------------------------------
 
-At the interface peak of 100 Msym/s, the ring of a carrier holds the data of
-the eight slots behind the pilot block that closes the oldest window, plus
-its spare. The table gives the longest time llr_ready may stay low without a
-drop, counted from the moment the output queue (32 words) is full.
+At the interface peak, the ring of a carrier holds the data of the eight
+slots behind the pilot block that closes the oldest window and of the slot
+draining, so one slot of spare remains under the cap of 10, or the ring's
+spare if that is smaller. The table gives the longest time llr_ready may
+stay low without a drop, counted from the moment the output queue (32 words)
+is full.
 
-==========  ==============  ============  ===========================
-Carriers    Rate each       Ring          Longest llr_ready low time
-==========  ==============  ============  ===========================
-1           100 Msym/s      4,096 (cap    7 slots of spare under the
-                            of 16 slots)  cap: 8.9 us (930 cycles)
-2           50 Msym/s       2,048         7 slots of spare under the
-                                          cap: 17.9 us (1,860 cycles)
-4           25 Msym/s       1,024         32 entries: 1.28 us
-                                          (133 cycles)
-==========  ==============  ============  ===========================
+==========  ==========  ===========  ================  ===========================
+Lanes       Carriers    Rate each    Ring              Longest llr_ready low time
+==========  ==========  ===========  ================  ===========================
+1           1           50 Msym/s    4,096 (cap 10)    one slot: 2.56 us
+                                                       (266 cycles)
+1           2           25 Msym/s    2,048 (cap 10)    one slot: 5.12 us
+                                                       (532 cycles)
+2           1           100 Msym/s   4,096 (cap 10)    one slot: 1.28 us
+                                                       (133 cycles)
+2           4           25 Msym/s    1,024             32 entries: 1.28 us
+                                                       (133 cycles)
+==========  ==========  ===========  ================  ===========================
 
-The four-carrier case is the interface peak's binding case, so the
-specification's figure is 133 core_clk cycles.
+With the one lane that the block is built with, the binding case is one
+carrier at 50 Msym/s, so the specification's figure is 266 core_clk cycles.
+With two lanes it would be 133 cycles.
 
 7. Pilot estimation
 ===================
@@ -380,14 +389,18 @@ and 1/V is close to inv x 2^-(13 + msb).
 7.4 Window close
 ----------------
 
-The estimate of pilot block m of a carrier is written to the pilot store at
-carrier word (m mod 128). When m is 8 or more, the window of slot m - 8
-closes with that estimate. At a burst end with L complete pilot blocks, the
+The estimates of a carrier are written to the pilot store in arrival order,
+at the carrier's 7-bit write pointer, which a core reset clears and every
+pilot block advances by one, across bursts. The words of one burst are
+therefore never overwritten by the next burst's while a window may still
+need them: a carrier holds at most 10 admitted slots, whose windows reach at
+most 25 blocks back. When the block index m within the burst is 8 or more,
+the window of slot m - 8 closes with that estimate. At a burst end with L complete pilot blocks, the
 windows of slots max(0, L - 8) to L - 1 close in order, one a cycle at most.
 
 At each close the estimator passes to the interpolator: the carrier, the slot
 index n, the last usable block index (n + 8 at a normal close, L - 1 at a
-burst end), the newest estimate, whether slot n was dropped, the
+burst end), the store pointer of that last block, the newest estimate, whether slot n was dropped, the
 reciprocal (inv and msb) of the carrier's V at that moment, and the class
 that the carrier's core shadow selects at that moment. These values stay
 with the slot until its last symbol is demapped, so LLRs do not depend on
@@ -410,9 +423,11 @@ clears it. When the queue is empty, pending drops are emitted at once.
 ----------
 
 The window of slot n is the 16 estimates W0 to W15 of blocks
-clamp(n - 7 + j, 0, last) for j = 0 to 15, where last is the slot's last
-usable block index. The newest estimate arrives with the close and is not
-read back from the pilot store. When slot n follows slot n - 1 of the same
+bj = clamp(n - 7 + j, 0, last) for j = 0 to 15, where last is the slot's last
+usable block index. Block bj lies in the pilot store at pointer
+(p_last - (last - bj)) mod 128, where p_last is the pointer of block last.
+The newest estimate arrives with the close and is not read back from the
+pilot store in the cycle it is written. When slot n follows slot n - 1 of the same
 carrier and both closed normally, the window shifts by one estimate.
 
 8.3 Anchors
@@ -696,8 +711,8 @@ coefficient store  3 x sky130_sram_1kbyte_1rw1r_32x256_8   host writes and reads
 
 A symbol buffer entry is one 32-bit word: I in bits 11:0, Q in bits 23:12,
 bits 31:24 zero. Entry address A (0 to 4,095) is bank A[11:9], row A[8:0].
-A pilot store word holds Ei in bits 15:0 and Eq in bits 31:16; carrier c
-block m is macro c div 2, row 128 (c mod 2) + (m mod 128).
+A pilot store word holds Ei in bits 15:0 and Eq in bits 31:16; the block of
+carrier c at store pointer p is in macro c div 2, row 128 (c mod 2) + p.
 
 16. Floorplan
 =============

@@ -192,12 +192,13 @@ drop_map            in    [3:0][15:0] from slot_framer
 sh_class            in    [3:0][2:0]  class shadow, latched at each close
 pw_valid            out   1           pilot store write (registered)
 pw_carrier          out   2
-pw_block            out   7           block index mod 128
+pw_block            out   7           the carrier's store pointer
 pw_data             out   32          {Eq, Ei}
 cl_valid            out   1           window close (registered), at most one a cycle
 cl_carrier          out   2
 cl_slot             out   8           n
 cl_last             out   8           last usable block index
+cl_last_ptr         out   7           store pointer of block cl_last
 cl_est              out   32          {Eq, Ei} of block cl_last
 cl_dropped          out   1           slot n was dropped
 cl_class            out   3
@@ -214,6 +215,7 @@ se_valid            out   1           burst end with at least one block
 se_carrier          out   2           (after the carrier's last sb_valid)
 est_busy            out   4           a block or closes of the carrier are pending
 noise_var           out   [3:0][27:0] V per carrier
+pilot_ptr           out   [3:0][6:0]  store pointer each carrier writes next
 ==================  ====  ==========  ================================================
 
 pw_valid for block m comes no later than the cycle of its cl_valid.
@@ -367,6 +369,7 @@ st_rx_drops         in    8
 st_slot_drops       in    [3:0][15:0]
 st_noise_var        in    [3:0][27:0]
 st_snr_lost         in    [3:0][7:0]
+st_pilot_ptr        in    [3:0][6:0]
 ==================  ====  ==============  ============================================
 
 6.2 core_config (core_clk)
@@ -391,6 +394,7 @@ rx_drops            in    8               rx_fifo drops
 slot_drops          in    [3:0][15:0]     slot_framer
 noise_var           in    [3:0][27:0]     pilot_estimator
 snr_lost            in    [3:0][7:0]      snr_reporter
+pilot_ptr           in    [3:0][6:0]      pilot_estimator
 sh_carrier_en       out   4               shadows
 sh_mod              out   4
 sh_burst_len        out   [3:0][7:0]
