@@ -76,6 +76,7 @@
   "top": "touba_demod_tb",
   "files": [
    "model/touba_model_pkg.sv",
+   "tb/touba_stim_pkg.sv",
    "tb/touba_demod_tb.sv"
   ],
   "inc": [],
@@ -84,7 +85,17 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=single",
+   "+test=rates",
+   "+test=oneclass",
+   "+test=backpressure",
+   "+test=bursts",
+   "+test=rx_reset",
+   "+test=core_reset",
+   "+test=cfg_reset",
+   "+test=axi",
+   "+test=stalls"
   ]
  },
  "spec": "doc/specification.rst",

@@ -70,10 +70,12 @@ rx_start marks pilot 0 of slot 0 of a burst of the tagged carrier. A burst
 must carry BURST_LEN slots of 128 symbols. Symbols of different carriers may
 be interleaved in any order. Symbols with rx_valid low are ignored.
 
-The receive port accepts symbols from the 12th rising edge of rx_fclk after
-rx_rst_n rises, and after a core reset from the later of the 16th core_clk
-rising edge after core_rst_n rises and the 3rd rx_fclk rising edge after
-that. Symbols that arrive earlier may be discarded.
+After rx_rst_n rises, symbols sampled before the 7th rising edge of rx_fclk
+are discarded and symbols sampled from the 12th rising edge on are accepted.
+After core_rst_n rises, symbols sampled before the 14th core_clk rising edge
+are discarded and symbols sampled from the 3rd rx_fclk rising edge after the
+16th core_clk rising edge on are accepted. Between the two bounds a symbol
+may go either way (specification, section 5.3).
 
 3. LLR and SNR streams
 ======================

@@ -214,10 +214,15 @@ through the synchronizer, so it may still read one word written before that
 reset, in the two core_clk cycles before rx_restart. No other word held in
 the FIFO before either reset is read after it.
 
-After rx_rst_n rises, the receive port accepts symbols from the 12th rising
-edge of rx_fclk on, while core_clk runs. After core_rst_n rises, it accepts
-them from the later of the 16th core_clk rising edge and the following 3rd
-rx_fclk rising edge. Symbols that arrive earlier may be discarded.
+The live flags cross through synchronizers, so the moment the receive port
+starts to accept symbols after a reset is known only within a window. After
+rx_rst_n rises, symbols sampled before the 7th rising edge of rx_fclk are
+discarded, and symbols sampled from the 12th rising edge on are accepted,
+while core_clk runs. After core_rst_n rises, symbols sampled before the 14th
+core_clk rising edge are discarded, and symbols sampled from the 3rd rx_fclk
+rising edge after the 16th core_clk rising edge on are accepted. A symbol
+sampled inside the window is either discarded or accepted, together with the
+symbol that shares its FIFO word.
 
 5.4 Crossing bounds
 -------------------
