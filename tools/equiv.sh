@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# equiv.sh : eqcheck of a layout netlist against the RTL
+# ------------------------------------------------------------------------------
+
+set -euo pipefail
+
+if [ $# -ne 2 ]; then
+  echo "usage: equiv.sh NETLIST WORK_DIR" >&2
+  exit 2
+fi
+netlist=$1
+for name in TOP NUM_LANES RTL_FILE_LIST STAGES EQUIV_LIBS EQUIV_CLOCKS THREADS EQUIV_BUDGET; do
+  if [ -z "${!name:-}" ]; then
+    echo "equiv: $name is not set" >&2
+    exit 2
+  fi
+done
+for input in "$netlist" "$RTL_FILE_LIST" $EQUIV_LIBS; do
+  [ -f "$input" ] || { echo "equiv: $input does not exist" >&2; exit 2; }
+done
+[ -d "$STAGES" ] || { echo "equiv: no stage folder $STAGES" >&2; exit 2; }
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below
+mkdir -p "$2"
+work=$(realpath "$2")
+template=$(realpath "$(dirname "$0")/equiv_job.yaml.in")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+# ==============================================================================
+# Reference without the scan outputs
+# ==============================================================================
+
+lib_flags=()
+for lib in $EQUIV_LIBS; do
+  lib_flags+=(--lib "$(realpath "$lib")")
+done
+gatesyn ref --top "$TOP" -G "NUM_LANES=$NUM_LANES" "${lib_flags[@]}" --remove-port scan_out \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" -f "$RTL_FILE_LIST" > "$work/ref.log" 2>&1 \
+  || { tail -20 "$work/ref.log"; exit 1; }
+
+# An x in the reference (a read past the end of an array) may take any value
+# in the netlist, which only dont_care accepts
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equiv: the reference holds x, so golden_x is dont_care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/  /'
+else
+  golden_x=free
+fi
+
+# ==============================================================================
+# Netlist copy without the scan outputs
+# ==============================================================================
+
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON' || exit 1
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header = re.search(r"module\s+\w+\s*\(([^;]*?)\);", text)
+ports = [port.strip() for port in header.group(1).split(",")]
+declaration = re.search(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", text, re.M)
+if "scan_out" not in ports or declaration is None:
+    sys.exit("equiv: no scan_out output in " + sys.argv[1])
+kept = ",\n    ".join(port for port in ports if port != "scan_out")
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PYTHON
+
+# Stage folder from synthesis, linked file by file so nothing is copied
+cp -al "$(realpath "$STAGES")" "$work/in/stages"
+
+# ==============================================================================
+# Job
+# ==============================================================================
+
+liberty=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+clocks=$(for clock in $EQUIV_CLOCKS; do printf "'%s', " "$clock"; done)
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|${clocks%, }|" \
+    -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$THREADS|" -e "s|@BUDGET@|$EQUIV_BUDGET|" \
+    "$template" > "$work/job.yaml"
+
+# Only 0 is a proof: 1 is a difference and 2 no answer
+cd "$work"
+set +e
+eqcheck --config job.yaml > run.log 2>&1
+status=$?
+set -e
+tail -15 run.log
+case $status in
+  0) echo "equiv: the netlist equals the RTL" ;;
+  1) echo "equiv: the netlist differs from the RTL (exit 1)" ;;
+  2) echo "equiv: no answer within the budget (exit 2)" ;;
+  *) echo "equiv: the check could not run (exit $status)" ;;
+esac
+exit $status
