@@ -92,7 +92,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum $(SRAM_LIBS)
 # Layout stages
 # ==============================================================================
 
-export TECH_LEF CELL_LEF RC_SETTINGS LIB_SLOW SDC_FUNC FLOW_DIR
+export TECH_LEF CELL_LEF RC_SETTINGS LIB_SLOW LIB_FAST SDC_FUNC FLOW_DIR
 
 STAGE_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -142,3 +142,111 @@ picture: $(FLOW_DIR)/4_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KIT_DIR)
+
+# ==============================================================================
+# Sign-off reports
+# ==============================================================================
+
+.PHONY: clock-report lane-report gray-report
+
+REPORT_DIR     := $(BUILD)/reports
+REPORT_CORNERS := ss ff
+LIB_ss         := $(LIB_SLOW)
+LIB_ff         := $(LIB_FAST)
+export LIB_ss LIB_ff
+
+# The latest layout with a clock tree, with its parasitics once it is routed
+LAYOUT_DEF     ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def) $(FLOW_DIR)/5_cts.def)
+LAYOUT_SPEF    ?= $(if $(filter %6_final.def,$(LAYOUT_DEF)),$(FLOW_DIR)/6_final.spef)
+
+# Each corner runs even when the one before it fails, and the corners are
+# joined into one report for hand-off.
+# $(call corner_report,name,script)
+define corner_report
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  report=$(REPORT_DIR)/$(1)_$$corner; \
+	  rm -f $$report.txt; \
+	  CORNER=$$corner LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) REPORT=$$report.txt \
+	  SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	  $(call layout_script,$(2),$$report.log) > /dev/null 2>&1 || status=1; \
+	  if [ -f $$report.txt ]; then cat $$report.txt; else tail -5 $$report.log; status=1; fi; \
+	done; \
+	cat $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/$(1)_$(corner).txt) > $(REPORT_DIR)/$(1).txt 2>/dev/null; \
+	exit $$status
+endef
+
+clock-report: $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call corner_report,clock_report,scripts/clock_report.tcl)
+
+lane-report: $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call corner_report,lane_report,scripts/lane_report.tcl)
+
+gray-report: $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call corner_report,gray_report,scripts/gray_report.tcl)
+
+# ==============================================================================
+# Netlist of the layout
+# ==============================================================================
+
+# The last stage of the layout that exists
+LAST_DEF       ?= $(lastword $(wildcard $(FLOW_DIR)/4_place.def $(FLOW_DIR)/5_cts.def $(FLOW_DIR)/6_final.def))
+LAYOUT_NETLIST := $(BUILD)/netlist/$(notdir $(patsubst %/,%,$(dir $(LAST_DEF))))_$(basename $(notdir $(LAST_DEF))).v
+
+$(LAYOUT_NETLIST): $(LAST_DEF) | $(SRAM_LEFS)
+	@test -n "$(LAST_DEF)" || { echo "no layout DEF in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(LAST_DEF) NETLIST_OUT=$@ SRAM_LEFS="$(SRAM_LEFS)" \
+	$(call layout_script,scripts/layout_netlist.tcl,$(@:.v=.log)) > /dev/null 2>&1 || { tail -5 $(@:.v=.log); exit 1; }
+
+# ==============================================================================
+# Simulations and equivalence
+# ==============================================================================
+
+.PHONY: reset-sim scan-sim equiv
+
+# Four-state runs of the RTL and the synthesized netlist. The netlist is
+# taken as it stands, so that this never starts synthesis.
+reset-sim:
+	@test -f $(NETLIST) || { echo "reset-sim: no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	for design in rtl netlist; do \
+	  log=$(REPORT_DIR)/reset_sim_$$design.log; \
+	  if [ $$design = rtl ]; then sources="-DRTL_NUM_LANES=$(NUM_LANES) -f $(RTL_FILE_LIST)"; else sources=$(NETLIST); fi; \
+	  $(call simulate,reset_sim_tb,$$sources scripts/reset_sim_tb.sv,$$log) || status=1; \
+	  grep -q '^RESET SIM PASS' $$log || status=1; \
+	  echo "reset-sim $$design: $$(grep -E '^(reset_sim|RESET SIM)' $$log | tail -3 | tr '\n' ' ')"; \
+	done; \
+	exit $$status
+
+SCAN_CHAINS    ?= $(FLOW_DIR)/reports/scan_chains.txt
+
+# The stitch report gives each chain's length, the netlist each head's edge
+scan-sim: $(LAYOUT_NETLIST)
+	@mkdir -p $(REPORT_DIR)
+	tclsh scripts/scan_sim_args.tcl $(LAYOUT_NETLIST) $(SCAN_CHAINS) > $(REPORT_DIR)/scan_sim.args
+	@$(call simulate,scan_sim_tb,$(LAYOUT_NETLIST) scripts/scan_sim_tb.sv $$(cat $(REPORT_DIR)/scan_sim.args),$(REPORT_DIR)/scan_sim.log); \
+	status=$$?; \
+	grep -E '^(ERROR|scan_sim|SCAN SIM)' $(REPORT_DIR)/scan_sim.log | tail -20; \
+	grep -q '^SCAN SIM PASS' $(REPORT_DIR)/scan_sim.log && [ $$status -eq 0 ]
+
+EQUIV_CLOCKS   := core_clk cfg_clk rx_fclk scan_clk
+EQUIV_BUDGET   ?= 3600
+
+# A proof is only worth having against the RTL that was synthesized
+equiv: $(LAYOUT_NETLIST) $(SRAM_LIBS)
+	@for file in $(RTL_FILE_LIST) $(RTL_FILES); do \
+	  grep -q "^$$(sha256sum $$file | cut -d' ' -f1)  $$file$$" $(SYNTH_DIR)/synth.sum \
+	    || { echo "equiv: $$file is not the one synthesized in $(SYNTH_DIR)"; exit 1; }; \
+	done
+	TOP=$(DESIGN_TOP) NUM_LANES=$(NUM_LANES) RTL_FILE_LIST=$(RTL_FILE_LIST) STAGES=$(SYNTH_DIR)/stages \
+	EQUIV_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	$(check_equivalence) $(LAYOUT_NETLIST) $(BUILD)/equiv
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+include ci.mk

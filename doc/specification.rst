@@ -69,8 +69,9 @@ LLR output queue words                 32
 ``NUM_LANES`` sets the number of equalizer lanes (1 or 2). It is the sizing
 parameter of the block and is read by the host from the capability register.
 It is set to the value whose synthesized cell count comes nearest 90,000
-cells: the first synthesis gave about 171,000 cells with two lanes and about
-128,000 with one (runs/sizing.rst), so the block is built with one lane. With
+cells: the first synthesis of the full RTL gave 180,387 cells with two lanes
+and 139,138 with one (runs/place_first_rtl.rst), so the block is built with
+one lane. With
 one lane the block demaps at most 52 Msym/s, and the interface is then
 limited to two carriers and 50 Msym/s in total.
 

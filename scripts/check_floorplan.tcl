@@ -26,22 +26,46 @@ proc micron {value} {
 }
 
 # ==============================================================================
+# Outline
+# ==============================================================================
+
+set outline_aspect    1.6
+set outline_tolerance 0.01
+
+set die    [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "outline %.2f x %.2f um, %.3f:1, die %.3f mm2" \
+    [micron [$die dx]] [micron [$die dy]] $aspect [expr {[micron [$die dx]] * [micron [$die dy]] / 1e6}]]
+if {abs($aspect / $outline_aspect - 1.0) > $outline_tolerance} {
+    fail [format "outline is %.3f:1, %.1f:1 expected" $aspect $outline_aspect]
+}
+
+# ==============================================================================
 # Utilization
 # ==============================================================================
 
 set core [$block getCoreArea]
 set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
 set used 0.0
+set macro_area 0.0
+set tap_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue
-    set used [expr {$used + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    set used [expr {$used + $area}]
     if {[$master isBlock]} {
         lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] eq $tap_master} {
+        set tap_area [expr {$tap_area + $area}]
     }
 }
 set utilization [expr {$used / $core_area}]
+puts [format "core %.3f mm2: macros %.3f, taps %.3f, other cells %.3f mm2" \
+    [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$tap_area / 1e6}] \
+    [expr {($used - $macro_area - $tap_area) / 1e6}]]
 puts [format "utilization %.3f (cells, taps and macros over %.0f um2 of core)" $utilization $core_area]
 if {$utilization > $check_max_utilization} {
     fail [format "utilization %.3f is over %.2f" $utilization $check_max_utilization]
