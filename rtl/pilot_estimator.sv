@@ -335,7 +335,8 @@ module pilot_estimator (
   logic [3:0]       rec_active;
   logic [3:0]       rec_ready;
   logic [3:0]       rec_free;
-  logic [3:0]       rec_tail;
+  logic [3:0][1:0]  rec_tails;
+  logic [3:0][6:0]  rec_tail_ptr;
   logic [3:0][7:0]  rec_next;
   logic [3:0][7:0]  rec_last;
   logic [3:0][15:0] rec_drop;
@@ -427,31 +428,34 @@ module pilot_estimator (
 
     assign start       = bend_live & (bend_carrier == 2'(c));
     assign last_close  = (rec_next[c] == rec_last[c]);
-    assign finish      = end_pick[c] & last_close & ~rec_tail[c];
+    assign finish      = end_pick[c] & last_close & (rec_tails[c] == 2'd0);
     assign rec_free[c] = ~rec_active[c] | finish;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rec_active[c] <= 1'b0;
-        rec_tail[c]   <= 1'b0;
+        rec_tails[c]  <= '0;
         rec_next[c]   <= '0;
         rec_last[c]   <= '0;
       end else if (start && rec_free[c]) begin
         rec_active[c] <= 1'b1;
+        rec_tails[c]  <= '0;
         rec_last[c]   <= 8'(bend_blocks - 9'd1);
         rec_next[c]   <= (bend_blocks > 9'd8) ? 8'(bend_blocks - 9'd8) : 8'd0;
       end else begin
-        if (start) begin
-          rec_tail[c] <= 1'b1;
+        // Every cut burst behind the record adds one close of its slot 0
+        if (start && !(end_pick[c] && last_close && rec_tails[c] != 2'd0)) begin
+          rec_tails[c] <= (rec_tails[c] == 2'd3) ? 2'd3 : rec_tails[c] + 2'd1;
+        end else if (!start && end_pick[c] && last_close && rec_tails[c] != 2'd0) begin
+          rec_tails[c] <= rec_tails[c] - 2'd1;
         end
 
         if (end_pick[c]) begin
           if (!last_close) begin
             rec_next[c] <= rec_next[c] + 8'd1;
-          end else if (rec_tail[c]) begin
+          end else if (rec_tails[c] != 2'd0) begin
             rec_next[c] <= 8'd0;
             rec_last[c] <= 8'd0;
-            rec_tail[c] <= 1'b0;
           end else begin
             rec_active[c] <= 1'b0;
           end
@@ -466,7 +470,9 @@ module pilot_estimator (
         rec_drop[c][0] <= rec_tail_drop[c];
       end
 
+      // A cut burst's only block is written, or leaves the block sums now
       if (start && !rec_free[c]) begin
+        rec_tail_ptr[c]  <= (r1_valid && r1_carrier == 2'(c)) ? store_ptr[c] : store_ptr[c] - 7'd1;
         rec_tail_drop[c] <= drop_map[c][0];
       end
 
@@ -476,6 +482,8 @@ module pilot_estimator (
       end else if (start && rec_free[c]) begin
         rec_est[c] <= last_est[c];
         rec_ptr[c] <= store_ptr[c] - 7'd1;
+      end else if (end_pick[c] && last_close && rec_tails[c] != 2'd0) begin
+        rec_ptr[c] <= rec_tail_ptr[c];
       end
 
       if (r7_valid && (mark[7] || hit[7]) && r7_carrier == 2'(c)) begin

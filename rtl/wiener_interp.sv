@@ -187,8 +187,9 @@ module wiener_interp #(
       setup[c]       = anchor_held[c] & ~window_ok[c] & ~building[c] & ~window_busy[c];
       complete[c]    = anchor_held[c] & (anchor_next[c] == 5'd16) & ~window_busy[c];
 
-      // The next burst writes its blocks from the pointer after the last
-      // close, and a close ends the polling at once
+      // Between bursts an idle window polls blocks 0 to 7 of the next
+      // burst, which start at the pointer after the last close. A close of
+      // the carrier ends the polling at once.
       poll_enable[c] = burst_done[c] & ~anchor_held[c] & ~window_busy[c] & ~own_close[c];
     end
   end
@@ -306,7 +307,9 @@ module wiener_interp #(
   logic [3:0]       head_delta_ready;
   logic [3:0]       advance;
 
-  wiener_interp_anchor u_anchor (
+  wiener_interp_anchor #(
+    .NUM_LANES (NUM_LANES)
+  ) u_anchor (
     .clk               (clk),
     .rst_n             (rst_n),
     .start_valid       (start_valid),

@@ -2,7 +2,9 @@
 // wiener_interp_anchor.sv : shared anchor engine and anchor rings
 // ============================================================================
 
-module wiener_interp_anchor (
+module wiener_interp_anchor #(
+  parameter int NUM_LANES = 2
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -37,6 +39,16 @@ module wiener_interp_anchor (
   logic [7:0] job_base;
   logic [1:0] job_slot;
   logic [7:0] start_base;
+  // Anchors held per carrier. With two lanes a carrier may drain a group of
+  // eight symbols in eight cycles, about the latency of one anchor, and
+  // needs one more place than with one lane.
+  localparam int          RING = NUM_LANES + 2;
+  localparam logic [1:0]  RING_LAST = 2'(RING - 1);
+
+  function automatic logic [1:0] ring_step(input logic [1:0] place);
+    ring_step = (place == RING_LAST) ? 2'd0 : place + 2'd1;
+  endfunction
+
   logic [3:0][1:0] ring_write;
   logic [3:0][1:0] ring_read;
   logic [3:0][2:0] ring_count;
@@ -202,8 +214,8 @@ module wiener_interp_anchor (
   // Anchor rings
   // ==========================================================================
 
-  logic [3:0][3:0][31:0] ring_anchor;
-  logic [3:0][3:0]       ring_ok;
+  logic [3:0][RING-1:0][31:0] ring_anchor;
+  logic [3:0][RING-1:0]       ring_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,18 +226,18 @@ module wiener_interp_anchor (
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (start_valid && job_beat == 2'd0 && start_carrier == 2'(c)) begin
-          ring_write[c] <= ring_write[c] + 2'd1;
+          ring_write[c] <= ring_step(ring_write[c]);
         end
 
         if (advance[c]) begin
-          ring_read[c] <= ring_read[c] + 2'd1;
+          ring_read[c] <= ring_step(ring_read[c]);
         end
 
         ring_count[c] <= ring_count[c]
                        + {2'd0, start_valid && job_beat == 2'd0 && start_carrier == 2'(c)}
                        - {2'd0, advance[c]};
 
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < RING; k++) begin
           if (advance[c] && ring_read[c] == 2'(k)) begin
             ring_ok[c][k] <= 1'b0;
           end else if (anchor_valid && tag_saturate.carrier == 2'(c) && tag_saturate.slot == 2'(k)) begin
@@ -238,7 +250,7 @@ module wiener_interp_anchor (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < RING; k++) begin
         if (anchor_valid && tag_saturate.carrier == 2'(c) && tag_saturate.slot == 2'(k)) begin
           ring_anchor[c][k] <= anchor_value;
         end
@@ -248,7 +260,7 @@ module wiener_interp_anchor (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      ring_space[c] = (ring_count[c] != 3'd4);
+      ring_space[c] = (ring_count[c] != 3'(RING));
     end
   end
 
@@ -261,21 +273,37 @@ module wiener_interp_anchor (
   // cycle after that anchor is written.
   logic [3:0]       anchor_bypass;
   logic [3:0][1:0]  ring_next;
+  logic [3:0][31:0] read_anchor;
   logic [3:0][31:0] next_anchor;
+  logic [3:0]       read_ok;
+  logic [3:0]       next_ok;
 
   always_comb begin
+    read_anchor = '0;
+    next_anchor = '0;
+    read_ok     = '0;
+    next_ok     = '0;
     for (int c = 0; c < 4; c++) begin
-      ring_next[c]         = ring_read[c] + 2'd1;
-      next_anchor[c]       = ring_anchor[c][ring_next[c]];
+      ring_next[c] = ring_step(ring_read[c]);
+      for (int k = 0; k < RING; k++) begin
+        if (ring_read[c] == 2'(k)) begin
+          read_anchor[c] = ring_anchor[c][k];
+          read_ok[c]     = ring_ok[c][k];
+        end
+        if (ring_next[c] == 2'(k)) begin
+          next_anchor[c] = ring_anchor[c][k];
+          next_ok[c]     = ring_ok[c][k];
+        end
+      end
+
       anchor_bypass[c]     = anchor_valid & (tag_saturate.carrier == 2'(c))
                            & (tag_saturate.slot == ring_read[c]);
-      head_anchor_ready[c] = ring_ok[c][ring_read[c]] | anchor_bypass[c];
-      head_delta_ready[c]  = ring_ok[c][ring_read[c]] & ring_ok[c][ring_next[c]];
-      head_anchor[c]       = anchor_bypass[c] ? anchor_value : ring_anchor[c][ring_read[c]];
+      head_anchor_ready[c] = read_ok[c] | anchor_bypass[c];
+      head_delta_ready[c]  = read_ok[c] & next_ok[c];
+      head_anchor[c]       = anchor_bypass[c] ? anchor_value : read_anchor[c];
       for (int q = 0; q < 2; q++) begin
         head_delta[c][17 * q +: 17] = {next_anchor[c][16 * q + 15], next_anchor[c][16 * q +: 16]}
-                                    - {ring_anchor[c][ring_read[c]][16 * q + 15],
-                                       ring_anchor[c][ring_read[c]][16 * q +: 16]};
+                                    - {read_anchor[c][16 * q + 15], read_anchor[c][16 * q +: 16]};
       end
     end
   end

@@ -56,8 +56,9 @@ module wiener_interp_drain #(
   output logic                  pipe_empty
 );
 
-  // Symbols read ahead per carrier: the read takes five cycles to reach the
-  // prefetch, and a carrier may drain one symbol every 2 / NUM_LANES cycles
+  // Symbols read ahead per carrier. A read reaches the prefetch five cycles
+  // after its request, and a carrier drains at most one symbol every
+  // 2 / NUM_LANES cycles.
   localparam int          PREFETCH = 3 * NUM_LANES;
   localparam logic [6:0]  LAST_SYMBOL = 7'd123;
   localparam logic [5:0]  CREDITS = 6'd32;
@@ -304,19 +305,23 @@ module wiener_interp_drain #(
     end
   end
 
+  // The datapath stage loads every cycle, qualified by form_valid
   always_ff @(posedge clk) begin
     if (pick) begin
-      form_marker   <= marker_ready[pick_carrier];
-      form_carrier  <= pick_carrier;
-      form_lane     <= lane;
-      form_mod      <= sh_mod[pick_carrier];
-      form_symbol   <= head_symbol[pick_carrier];
-      form_anchor   <= head_anchor[pick_carrier];
-      form_delta    <= head_delta[pick_carrier];
-      form_fraction <= fraction[pick_carrier];
-      form_last     <= ~marker_ready[pick_carrier] & (drain_symbol[pick_carrier] == LAST_SYMBOL);
-      form_index    <= drain_entry[pick_carrier][3:0];
+      form_carrier <= pick_carrier;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    form_marker   <= marker_ready[pick_carrier];
+    form_lane     <= lane;
+    form_mod      <= sh_mod[pick_carrier];
+    form_symbol   <= head_symbol[pick_carrier];
+    form_anchor   <= head_anchor[pick_carrier];
+    form_delta    <= head_delta[pick_carrier];
+    form_fraction <= fraction[pick_carrier];
+    form_last     <= ~marker_ready[pick_carrier] & (drain_symbol[pick_carrier] == LAST_SYMBOL);
+    form_index    <= drain_entry[pick_carrier][3:0];
   end
 
   // H = Ha + (((Ha+1 - Ha) f) >>> 3) = (8 Ha + f (Ha+1 - Ha)) >>> 3

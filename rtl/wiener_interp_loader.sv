@@ -31,12 +31,27 @@ module wiener_interp_loader (
   output logic [31:0]           fill_data
 );
 
-  // A poll round reads blocks 0 to 7 of every carrier in 64 cycles. A window
-  // whose carrier polled through a whole round and the read latency holds
-  // no word read more than 67 cycles ago. Block 7 of a burst is written at
-  // least 128 cycles before the close of its slot 0, so such a window is
-  // that burst's.
-  localparam logic [6:0] POLL_FRESH = 7'd68;
+  // ==========================================================================
+  // Read tags
+  // ==========================================================================
+
+  // Each read carries its destination through the three cycles of the port
+  typedef struct packed {
+    logic       valid;
+    logic       poll;
+    logic [1:0] carrier;
+    logic [3:0] first;
+    logic [3:0] last;
+    logic       shift;
+    logic       final_read;
+  } read_tag_t;
+
+  read_tag_t request_tag;
+  read_tag_t tag_stage1;
+  read_tag_t tag_stage2;
+  read_tag_t tag_stage3;
+  logic      return_final;
+  logic      return_pass;
 
   // ==========================================================================
   // Polling of blocks 0 to 7
@@ -44,29 +59,83 @@ module wiener_interp_loader (
 
   // Between bursts the idle window of a carrier takes blocks 0 to 7 of the
   // next burst, read again and again, so that the close of slot 0 finds
-  // them in place. Polls use every second cycle of the port, in a fixed
-  // order, and go before the builder.
-  logic [5:0]      poll_count;
+  // them in place. A carrier that starts polling reads one pass at once,
+  // then one block in its turn, every fourth cycle. Polls go before the
+  // builder.
+  //
+  // Block 7 of a burst is written at least 128 cycles before the close of
+  // its slot 0, so a window is that burst's when the last pass that
+  // returned began less than 127 cycles before. Its age is counted rather
+  // than bounded, because passes of other carriers can take the turns.
+  localparam logic [6:0] POLL_AGE_LIMIT = 7'd120;
+
+  logic [1:0]      poll_turn;
+  logic [3:0]      poll_first;
+  logic [3:0][2:0] poll_next;
+  logic [3:0][6:0] pass_age;
+  logic [3:0][6:0] ending_age;
+  logic [3:0][6:0] window_age;
+  logic            poll_urgent;
   logic [1:0]      poll_carrier;
   logic [2:0]      poll_block;
   logic            poll_read;
-  logic [3:0][6:0] poll_time;
 
-  assign poll_carrier = poll_count[2:1];
-  assign poll_block   = poll_count[5:3];
-  assign poll_read    = ~poll_count[0] & poll_enable[poll_carrier];
+  always_comb begin
+    poll_urgent  = 1'b0;
+    poll_carrier = poll_turn;
+    for (int c = 3; c >= 0; c--) begin
+      if (poll_enable[c] && poll_first[c]) begin
+        poll_urgent  = 1'b1;
+        poll_carrier = 2'(c);
+      end
+    end
+  end
 
+  assign poll_block = poll_next[poll_carrier];
+  assign poll_read  = poll_urgent | poll_enable[poll_turn];
+
+  // Ages count from the first read of a pass, and the age of a pass moves
+  // to the window when its last read returns. The next pass may have begun
+  // by then. A window age of 127 marks a window without a whole pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      poll_count <= '0;
-      poll_time  <= '0;
+      poll_turn  <= 2'd0;
+      poll_first <= '1;
+      poll_next  <= '0;
+      pass_age   <= '1;
+      ending_age <= '1;
+      window_age <= '1;
     end else begin
-      poll_count <= poll_count + 6'd1;
+      poll_turn <= poll_turn + 2'd1;
       for (int c = 0; c < 4; c++) begin
+        if (pass_age[c] != 7'h7f) begin
+          pass_age[c] <= pass_age[c] + 7'd1;
+        end
+        if (ending_age[c] != 7'h7f) begin
+          ending_age[c] <= ending_age[c] + 7'd1;
+        end
+        if (window_age[c] != 7'h7f) begin
+          window_age[c] <= window_age[c] + 7'd1;
+        end
+
         if (!poll_enable[c]) begin
-          poll_time[c] <= 7'd0;
-        end else if (poll_time[c] != 7'h7f) begin
-          poll_time[c] <= poll_time[c] + 7'd1;
+          poll_first[c] <= 1'b1;
+          poll_next[c]  <= 3'd0;
+          window_age[c] <= 7'h7f;
+        end else begin
+          if (poll_read && poll_carrier == 2'(c)) begin
+            poll_next[c] <= poll_block + 3'd1;
+            if (poll_block == 3'd0) begin
+              pass_age[c] <= 7'd0;
+            end
+            if (poll_block == 3'd7) begin
+              poll_first[c] <= 1'b0;
+              ending_age[c] <= pass_age[c] + 7'd1;
+            end
+          end
+          if (return_pass && tag_stage3.carrier == 2'(c)) begin
+            window_age[c] <= ending_age[c] + 7'd1;
+          end
         end
       end
     end
@@ -74,7 +143,7 @@ module wiener_interp_loader (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      poll_fresh[c] = (poll_time[c] >= POLL_FRESH);
+      poll_fresh[c] = (window_age[c] < POLL_AGE_LIMIT);
     end
   end
 
@@ -102,7 +171,6 @@ module wiener_interp_loader (
   logic [3:0] range_first;
   logic [3:0] range_last;
   logic [6:0] build_block;
-  logic       return_final;
 
   always_comb begin
     build_any    = 1'b0;
@@ -162,27 +230,14 @@ module wiener_interp_loader (
   assign pr_carrier = poll_read ? poll_carrier : build_carrier;
   assign pr_block   = poll_read ? poll_base[poll_carrier] + {4'd0, poll_block} : build_block;
 
-  typedef struct packed {
-    logic       valid;
-    logic       poll;
-    logic [1:0] carrier;
-    logic [3:0] first;
-    logic [3:0] last;
-    logic       shift;
-    logic       final_read;
-  } read_tag_t;
-
-  read_tag_t request_tag;
-  read_tag_t tag_stage1;
-  read_tag_t tag_stage2;
-  read_tag_t tag_stage3;
-
-  // Poll of block 0 fills positions 0 to 7, block k position 7 + k
+  // Poll of block 0 fills positions 0 to 7, block k position 7 + k. Block 7
+  // ends a pass.
   always_comb begin
     if (poll_read) begin
       request_tag = '{1'b1, 1'b1, poll_carrier,
                       (poll_block == 3'd0) ? 4'd0 : {1'b1, poll_block - 3'd1},
-                      {1'b0, poll_block} + 4'd7, 1'b0, 1'b0};
+                      {1'b0, poll_block} + 4'd7, 1'b0,
+                      (poll_block == 3'd7)};
     end else begin
       request_tag = '{build_walk, 1'b0, build_carrier, range_first, range_last, build_follows, build_final};
     end
@@ -202,6 +257,7 @@ module wiener_interp_loader (
 
   // A poll read that returns after its carrier stopped polling lands nowhere
   assign return_final = tag_stage3.valid & ~tag_stage3.poll & tag_stage3.final_read;
+  assign return_pass  = tag_stage3.valid & tag_stage3.poll & tag_stage3.final_read;
   assign build_done   = {3'd0, return_final} << tag_stage3.carrier;
 
   assign fill_valid   = tag_stage3.valid & (~tag_stage3.poll | poll_enable[tag_stage3.carrier]);

@@ -57,8 +57,8 @@ module wiener_interp_queue (
   // Entry storage
   // ==========================================================================
 
-  // low is min(n, 7): only slots 0 to 6 clamp their oldest window positions
-  logic [3:0][DEPTH-1:0]       entry_valid;
+  // The entry keeps min(n, 7) as low, since only slots 0 to 6 clamp their
+  // oldest window positions
   logic [3:0][DEPTH-1:0][2:0]  entry_low;
   logic [3:0][DEPTH-1:0][3:0]  entry_span;
   logic [3:0][DEPTH-1:0][6:0]  entry_ptr;
@@ -71,6 +71,7 @@ module wiener_interp_queue (
 
   logic [3:0]      gap;
   logic [3:0][3:0] rc_index;
+  logic [2:0]      pop_class;
 
   // ==========================================================================
   // Close decode
@@ -144,22 +145,6 @@ module wiener_interp_queue (
   // Entry writes
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          if (admit && cl_carrier == 2'(c) && tail[c][3:0] == 4'(i)) begin
-            entry_valid[c][i] <= 1'b1;
-          end else if (pop_valid && pop_carrier == 2'(c) && head[c][3:0] == 4'(i)) begin
-            entry_valid[c][i] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -197,6 +182,7 @@ module wiener_interp_queue (
     b_rc_ok   = '0;
     c_inv     = '0;
     c_msb     = '0;
+    pop_class = '0;
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (a_index[c] == 4'(i)) begin
@@ -216,6 +202,9 @@ module wiener_interp_queue (
           c_inv = entry_inv[c][i];
           c_msb = entry_msb[c][i];
         end
+        if (pop_carrier == 2'(c) && head[c][3:0] == 4'(i)) begin
+          pop_class = entry_class[c][i];
+        end
       end
     end
   end
@@ -224,17 +213,26 @@ module wiener_interp_queue (
   // Classes held
   // ==========================================================================
 
-  // The class of a close in flight counts too, so a class never looks free
-  // between the estimator's latch and the entry write
-  always_comb begin
-    class_busy = '0;
-    for (int k = 0; k < 5; k++) begin
-      class_busy[k] = admit & (cl_class == 3'(k));
-      for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          class_busy[k] = class_busy[k] | (entry_valid[c][i] & (entry_class[c][i] == 3'(k)));
-        end
+  // Held slots per class, up to ten per carrier. The class of a close in
+  // flight counts too, so a class never looks free between the estimator's
+  // latch and the entry write.
+  logic [4:0][5:0] class_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_count <= '0;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        class_count[k] <= class_count[k]
+                        + {5'd0, admit && cl_class == 3'(k)}
+                        - {5'd0, pop_valid && pop_class == 3'(k)};
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      class_busy[k] = (class_count[k] != 6'd0) | (admit & (cl_class == 3'(k)));
     end
   end
 

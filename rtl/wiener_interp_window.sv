@@ -99,23 +99,25 @@ module wiener_interp_window (
   // Operands of one read beat
   // ==========================================================================
 
-  // Beat k multiplies taps 6k to 6k + 5; the third beat has four taps only
+  // Beat k multiplies taps 6k to 6k + 5, and the third beat four taps only.
+  // The six words start at word base + 6k of the carrier's ring, taken by a
+  // rotation in steps of four words and then of one word.
   logic [15:0][31:0] selected;
-  logic [3:0]        selected_base;
-  logic [5:0][3:0]   word;
+  logic [3:0]        start;
+  logic [8:0][31:0]  coarse;
 
-  assign selected      = estimate[read_carrier];
-  assign selected_base = base[read_carrier];
+  assign selected = estimate[read_carrier];
+  assign start    = base[read_carrier] + ((read_beat == 2'd0) ? 4'd0 : (read_beat == 2'd1) ? 4'd6 : 4'd12);
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      word[i] = selected_base + 4'(i) + ((read_beat == 2'd0) ? 4'd0 : (read_beat == 2'd1) ? 4'd6 : 4'd12);
+    for (int i = 0; i < 9; i++) begin
+      coarse[i] = selected[4'({start[3:2], 2'b00} + 4'(i))];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin
-      operand[i] <= (read_beat == 2'd2 && i >= 4) ? 32'd0 : selected[word[i]];
+      operand[i] <= (read_beat == 2'd2 && i >= 4) ? 32'd0 : coarse[{2'b00, start[1:0]} + 4'(i)];
     end
   end
 
