@@ -299,14 +299,13 @@ package touba_model_pkg;
     endfunction
   endclass
 
-  // Runs the whole burst through the model: estimates, variance, windows,
-  // anchors, LLRs of every closed slot, and the SNR report.
-  function automatic void demod_burst_run(demod_config cfg, demod_burst burst);
+  // Estimates and noise variance of every complete pilot block, and the
+  // burst's sums for the SNR report
+  function automatic void demod_burst_pilots(demod_burst burst, output longint signal_sum,
+                                             output longint noise_sum);
     int     count;
     int     complete_blocks;
     longint variance;
-    longint signal_sum;
-    longint noise_sum;
 
     count = burst.symbols();
     complete_blocks = 0;
@@ -318,10 +317,7 @@ package touba_model_pkg;
     burst.est_i.delete();
     burst.est_q.delete();
     burst.noise_var.delete();
-    burst.slot_kind.delete();
-    burst.llr.delete();
 
-    // Pilot blocks
     variance   = 0;
     signal_sum = 0;
     noise_sum  = 0;
@@ -345,6 +341,21 @@ package touba_model_pkg;
       noise_sum  += noise;
     end
     burst.final_variance = variance;
+  endfunction
+
+  // Runs the whole burst through the model: estimates, variance, windows,
+  // anchors, LLRs of every closed slot, and the SNR report.
+  function automatic void demod_burst_run(demod_config cfg, demod_burst burst);
+    int     count;
+    int     complete_blocks;
+    longint signal_sum;
+    longint noise_sum;
+
+    demod_burst_pilots(burst, signal_sum, noise_sum);
+    count           = burst.symbols();
+    complete_blocks = burst.blocks;
+    burst.slot_kind.delete();
+    burst.llr.delete();
 
     // Slots, in closing order
     for (int n = 0; n < complete_blocks; n++) begin

@@ -145,6 +145,9 @@ module touba_demod_tb;
   int       error_count = 0;
   string    first_error;
   bit       drops_allowed = 0;
+  bit       drop_window = 0;
+  real      drop_opens [$];
+  real      drop_closes [$];
   bit       measure_window = 0;
   bit       print_figures = 0;
   bit       finished = 0;
@@ -242,12 +245,15 @@ module touba_demod_tb;
   endtask
 
   // A burst through a random channel: |H| = |8h| of 2,400 to 5,600, a phase
-  // that turns by up to 0.0006 rad a symbol, and an SNR of 8 to 22 dB.
+  // that turns by up to 0.0006 rad a symbol, and an SNR of 8 to 22 dB,
+  // unless the caller sets gain, phase or SNR. A swing above 1 scales the
+  // noise slot by slot (touba_stim_pkg).
   function automatic int add_burst(int carrier, int slots, int count = -1, real gain = 0.0,
-                                   real phase = -1.0, bit optional = 0);
-    channel link;
-    real    snr_db;
-    real    rotation;
+                                   real phase = -1.0, bit optional = 0, real snr_db = -100.0,
+                                   real swing = 0.0);
+    channel     link;
+    demod_burst burst;
+    real        rotation;
 
     if (count < 0)
       count = ((slots == 0) ? MAX_SLOTS : slots) * SLOT_SYMBOLS;
@@ -255,11 +261,14 @@ module touba_demod_tb;
       gain = 300.0 + 400.0 * uniform();
     if (phase < 0.0)
       phase = TWO_PI * uniform();
-    snr_db   = 8.0 + 14.0 * uniform();
+    if (snr_db < -50.0)
+      snr_db = 8.0 + 14.0 * uniform();
     rotation = (0.0001 + 0.0005 * uniform()) * (($urandom % 2) ? 1.0 : -1.0);
     link     = new(gain, phase, rotation, gain / $sqrt(2.0 * $pow(10.0, snr_db / 10.0)));
 
-    bursts.push_back(link.transmit(model_cfg, carrier, cfg_modulation[carrier], slots, count));
+    burst    = link.transmit_varied(model_cfg, carrier, cfg_modulation[carrier], slots, count,
+                                    swing);
+    bursts.push_back(burst);
     for (int n = 0; n < MAX_SLOTS; n++)
       bursts[bursts.size() - 1].slot_class[n] = cfg_class[carrier];
     burst_epoch.push_back(build_epoch);
@@ -495,6 +504,10 @@ module touba_demod_tb;
     return entry;
   endfunction
 
+  // Sampling times of the first and last data symbol of every slot
+  real data_first [int];
+  real data_last [int];
+
   // The word holding a symbol is written on the next rising edge, and the
   // framer takes it on the 4th core edge after that write.
   function automatic void sampled_edge(rx_entry_t entry, bit rising);
@@ -510,6 +523,10 @@ module touba_demod_tb;
     end
     if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == PILOTS - 1)
       pending_blocks.push_back(entry.burst_id * 512 + entry.index / SLOT_SYMBOLS);
+    if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == PILOTS)
+      data_first[entry.burst_id * 512 + entry.index / SLOT_SYMBOLS] = $realtime;
+    if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == SLOT_SYMBOLS - 1)
+      data_last[entry.burst_id * 512 + entry.index / SLOT_SYMBOLS] = $realtime;
   endfunction
 
   // Each symbol is held from 2.0 ns before to 2.0 ns after its edge, with
@@ -585,6 +602,9 @@ module touba_demod_tb;
   int           snr_skipped [4] = '{default: 0};
   int           words_seen = 0;
   int           core_resets = 0;
+  bit           snr_watch = 0;
+  int           snr_order [$];
+  int           burst_drops [int];
 
   function automatic void build_expectations();
     foreach (bursts[id]) begin
@@ -702,6 +722,21 @@ module touba_demod_tb;
   logic [15:0] previous_snr_data = 0;
   logic [1:0]  previous_snr_tag = 0;
 
+  // Rings fill only while the drain is held up. A slot may be dropped if
+  // its data still came after llr_ready fell and had begun before the
+  // output caught up with the backlog again.
+  function automatic bit drop_possible(slot_expect_t slot);
+    int key;
+    key = slot.burst_id * 512 + slot.slot;
+    if (!data_first.exists(key) || !data_last.exists(key))
+      return 0;
+    foreach (drop_opens[k])
+      if (data_last[key] > drop_opens[k] &&
+          (k >= drop_closes.size() || data_first[key] < drop_closes[k]))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void take_llr(logic [2:0] tag, logic [29:0] data);
     int carrier;
     bit marker;
@@ -758,7 +793,11 @@ module touba_demod_tb;
         else if (!drops_allowed)
           fail($sformatf("carrier %0d burst %0d slot %0d: slot dropped", carrier, head.burst_id,
                          head.slot));
+        else if (drop_window && !drop_possible(head))
+          fail($sformatf("carrier %0d burst %0d slot %0d: dropped outside the llr_ready low time",
+                         carrier, head.burst_id, head.slot));
         markers_seen[carrier]++;
+        burst_drops[head.burst_id]++;
         word_index[carrier] = 0;
         void'(llr_expect[carrier].pop_front());
         return;
@@ -794,6 +833,8 @@ module touba_demod_tb;
   function automatic void take_snr(logic [1:0] tag, logic [15:0] data);
     int carrier;
     carrier = tag;
+    if (snr_watch)
+      snr_order.push_back(carrier);
     while (snr_expect[carrier].size() != 0) begin
       snr_expect_t head;
       head = snr_expect[carrier].pop_front();
@@ -888,9 +929,14 @@ module touba_demod_tb;
   int snr_run = 0;
   bit snr_state = 0;
 
+  // While llr_ready is held low, llr_release words are let out one at a time
+  int llr_release = 0;
+
   always @(posedge core_clk) begin : ready_driver
     if (llr_hold_low) begin
-      llr_ready <= 0;
+      llr_ready <= llr_release > 0 && llr_valid && !llr_ready;
+      if (llr_release > 0 && llr_valid && !llr_ready)
+        llr_release--;
     end else if (ready_random) begin
       if (llr_run <= 0) begin
         llr_state = !llr_state;
@@ -915,6 +961,27 @@ module touba_demod_tb;
       snr_ready <= 1;
     end
   end
+
+  // The backlog has drained once the output stands empty for 64 cycles
+  // with llr_ready high after the low time.
+  int idle_cycles = 0;
+
+  always @(posedge core_clk) begin : catch_up
+    if (drop_closes.size() < drop_opens.size() && !llr_hold_low && llr_ready && !llr_valid)
+      idle_cycles++;
+    else
+      idle_cycles = 0;
+    if (idle_cycles == 64) begin
+      drop_closes.push_back($realtime - 64.0 * core_period);
+      note("outputs caught up after the llr_ready low time");
+    end
+  end
+
+  task automatic hold_llr_ready(bit low);
+    llr_hold_low = low;
+    if (low && drop_window)
+      drop_opens.push_back($realtime);
+  endtask
 
   // ============================================================================
   // AXI4-Lite master
@@ -1404,6 +1471,64 @@ module touba_demod_tb;
       interleave('{0, -1});
     else
       interleave('{0});
+    early_trials[0] = TAIL_TRIALS;
+    early_long      = 1;
+  endtask
+
+  // Trials of early ends in quick succession on one carrier. A burst is cut
+  // by a start right after the pilot block of its slot 1, then a burst is
+  // cut after its first pilot block and 2 to 4 data symbols, so that its
+  // end comes just before, with or just after the last close of the first.
+  // Every other pair of trials also cuts a third burst, after 3 to 7 data
+  // symbols. The gains step from 8 to 1,350 and the SNR from -6 to 36 dB, so
+  // that the reports cover S and N over many octaves. The last trial of the
+  // single run cuts a burst of eight pilot blocks instead, then four bursts
+  // right after their pilot block, so that these ends come while its eight
+  // closes are still out. It waits for the backlog first, to stay under the
+  // admission cap. A whole burst follows the last trial.
+  localparam int TAIL_TRIALS  = 16;
+  localparam int BURST_TRIALS = 8;
+
+  int early_trials [4] = '{default: 0};
+  bit early_long = 0;
+
+  task automatic build_early_ends(int carrier, int trials, bit with_long);
+    for (int trial = 0; trial <= trials + with_long; trial++) begin
+      bit long_first;
+      bit whole;
+      int parts;
+      long_first = with_long && trial == trials;
+      whole      = trial == trials + with_long;
+      parts      = whole ? 1 : long_first ? 5 : (trial % 4 >= 2) ? 3 : 2;
+      if (long_first)
+        schedule_idle(1000);
+      for (int part = 0; part < parts; part++) begin
+        int  pattern [$];
+        int  index;
+        int  count;
+        real gain;
+        real snr_db;
+        real spread;
+        index  = (3 * trial + part + 16 * carrier) % 49;
+        gain   = 8.0 * $pow(2.0, 7.4 * index / 48.0);
+        spread = 0.618034 * index;
+        snr_db = -6.0 + 42.0 * (spread - $floor(spread));
+        if (whole)
+          count = cfg_burst_len[carrier] * SLOT_SYMBOLS;
+        else if (part == 0)
+          count = (long_first ? 7 : 1) * SLOT_SYMBOLS + PILOTS;
+        else if (long_first)
+          count = PILOTS;
+        else
+          count = PILOTS + ((part == 1) ? 2 + trial % 3 : 3 + trial % 5);
+        stream_burst(add_burst(carrier, cfg_burst_len[carrier], count, gain, -1.0, 0, snr_db));
+        if (part == 0 && !long_first && lanes == 1)
+          pattern = '{carrier, -1};
+        else
+          pattern = '{carrier};
+        interleave(pattern);
+      end
+    end
   endtask
 
   // Unequal rates with idle edges and a disabled carrier 3, then 200
@@ -1472,6 +1597,90 @@ module touba_demod_tb;
       stream_burst(add_burst(1, 1));
     interleave('{0, 1, (lanes == 1) ? -1 : 2, (lanes == 1) ? -1 : 3});
     drops_allowed = 1;
+    drop_window   = 1;
+    build_rings();
+    cfg_enable    = (lanes == 1) ? 4'b0011 : 4'b1111;
+    cfg_burst_len = '{12, 1, 12, 12};
+  endtask
+
+  // All four carriers then share 1,024-entry rings, which fill before the
+  // admission cap binds. No window closes before block 8, so the first
+  // eight slots of each burst come at 25 Msym/s a carrier, and the rest at
+  // 10 Msym/s, within what one lane drains. llr_ready is low while three
+  // more slots of each carrier come at the high rate, so that every ring
+  // fills in the middle of a slot while the queues hold several closed
+  // slots. The noise changes at every pilot block and the gain from
+  // carrier to carrier. The bursts are long enough for the normal closes of
+  // each carrier to pass through all ten queue entries. Three one-slot
+  // bursts a carrier end the run, under snr_ready low.
+  localparam int RINGS_LEN = 21;
+
+  int rings_low_from = 0;
+  int rings_low_to = 0;
+  int rings_bursts [4];
+
+  task automatic build_rings();
+    int  edges [4];
+    real gains [4];
+    schedule_hold();
+    cfg_enable    = 4'b1111;
+    cfg_burst_len = '{RINGS_LEN, RINGS_LEN, RINGS_LEN, RINGS_LEN};
+    gains         = '{1350.0, 170.0, 880.0, 420.0};
+    for (int c = 0; c < 4; c++) begin
+      rings_bursts[c] = add_burst(c, RINGS_LEN, -1, gains[c], -1.0, 0, 12.0 + 2.0 * c, 3.0);
+      stream_gap(c, 32 * c);
+      stream_burst(rings_bursts[c]);
+    end
+    edges = '{4 * (8 * SLOT_SYMBOLS + PILOTS), 10 * 160, 4 * 3 * SLOT_SYMBOLS, -1};
+    for (int segment = 0; segment < 4; segment++) begin
+      int pattern [$];
+      if (segment % 2 == 0)
+        pattern = '{0, 1, 2, 3};
+      else
+        pattern = '{0, 1, 2, 3, -1, -1, -1, -1, -1, -1};
+      if (segment == 2)
+        rings_low_from = schedule.size();
+      interleave(pattern, edges[segment]);
+      if (segment == 2)
+        rings_low_to = schedule.size();
+    end
+    build_last_abort();
+
+    schedule_hold();
+    for (int round = 0; round < 3; round++)
+      for (int c = 0; c < 4; c++)
+        stream_burst(add_burst(c, 1));
+    interleave('{0, 1, 2, 3});
+  endtask
+
+  // Carrier 3 alone, with llr_ready low. Its first eight slots hold 992 of
+  // the 1,024 entries, the drain reads about 32 more while the output queue
+  // fills, and each word that the sink then takes frees one entry. After
+  // the aborts of slots 8 to 10, 54 words are let out ahead of the data of
+  // slot 11 and one more ahead of each of slots 12 to 17, so that these
+  // slots run out of room one data symbol later each, across the last data
+  // symbol of the slot.
+
+  int abort_release_at [$];
+  int abort_release_count [$];
+
+  task automatic build_last_abort();
+    int id;
+    schedule_hold();
+    id = add_burst(3, RINGS_LEN, -1, 600.0);
+    stream_burst(id);
+    while (streams[3].size() != 0) begin
+      rx_entry_t entry;
+      int        slot;
+      entry = streams[3].pop_front();
+      slot  = entry.index / SLOT_SYMBOLS;
+      if (entry.index % SLOT_SYMBOLS == PILOTS && slot >= 11 && slot <= 17) begin
+        abort_release_at.push_back(schedule.size());
+        abort_release_count.push_back((slot == 11) ? 54 : 1);
+        schedule_idle((slot == 11) ? 150 : 30);
+      end
+      place(entry);
+    end
   endtask
 
   // Bursts shorter than eight slots back to back, a strong channel on the
@@ -1480,7 +1689,7 @@ module touba_demod_tb;
   // add one-slot bursts and four carriers.
   task automatic build_bursts();
     if (lanes == 1) begin
-      set_config(4'b1100, 4'b1000, '{0, 0, 4, 1}, '{1, 1, 3, 7}, 5'b10010);
+      set_config(4'b1110, 4'b1000, '{0, 1, 4, 1}, '{1, 3, 3, 7}, 5'b10010);
     end else begin
       set_config(4'hF, 4'b1010, '{0, 1, 4, 1}, '{1, 3, 3, 7}, 5'b10011);
       for (int b = 0; b < 4; b++)
@@ -1497,6 +1706,7 @@ module touba_demod_tb;
       interleave('{3, 2, -1, -1});
     else
       interleave('{3, 1, 3, 0, 3, 2, 1, 2});
+    early_trials = '{0, BURST_TRIALS, BURST_TRIALS, BURST_TRIALS};
   endtask
 
   // Carriers 0 and 1 at the peak, cut where carrier 0 is at slot 3
@@ -1746,9 +1956,69 @@ module touba_demod_tb;
     wait_core(2400);
     snr_hold_low = 0;
     wait_entry(4 * SLOT_SYMBOLS * 8 + 200);
-    llr_hold_low = 1;
+    hold_llr_ready(1);
     wait_core((lanes == 1) ? 1600 : 800);
-    llr_hold_low = 0;
+    hold_llr_ready(0);
+    run_rings();
+  endtask
+
+  // BURST_LEN loads for each carrier once it is idle, and CARRIER_EN once
+  // all are idle and the lanes are empty
+  task automatic wait_idle();
+    logic [31:0] value;
+    int          tries;
+    tries = 0;
+    do begin
+      wait_core(100);
+      read_value(STATUS, value);
+      tries++;
+    end while (value[3:0] != 4'h0 && tries < 600);
+    if (value[3:0] != 4'h0)
+      fail($sformatf("STATUS %h: carriers still busy long after their bursts", value));
+    wait_core(20);
+  endtask
+
+  task automatic resume_traffic();
+    resume_time = rising_edge_after($realtime, 2);
+    wait (!rx_holding);
+  endtask
+
+  task automatic run_rings();
+    // Four carriers
+    wait_hold();
+    write_expect(CARRIER_EN, 32'h0000_000F, OKAY);
+    write_expect(BURST_LEN, {4{8'(RINGS_LEN)}}, OKAY);
+    axi_flush();
+    wait_idle();
+    resume_traffic();
+    wait_entry(rings_low_from);
+    hold_llr_ready(1);
+    wait_entry(rings_low_to);
+    hold_llr_ready(0);
+
+    // Abort at the last data symbol
+    wait_hold();
+    wait_idle();
+    hold_llr_ready(1);
+    resume_traffic();
+    foreach (abort_release_at[k]) begin
+      wait_entry(abort_release_at[k]);
+      llr_release = abort_release_count[k];
+      wait (llr_release == 0);
+    end
+    hold_llr_ready(0);
+
+    // Reports replaced on every carrier
+    wait_hold();
+    write_expect(BURST_LEN, 32'h0101_0101, OKAY);
+    axi_flush();
+    wait_idle();
+    snr_hold_low = 1;
+    resume_traffic();
+    wait (rx_done);
+    wait_core(3000);
+    snr_watch    = 1;
+    snr_hold_low = 0;
   endtask
 
   task automatic post_backpressure();
@@ -1763,6 +2033,28 @@ module touba_demod_tb;
       fail("holding llr_ready low dropped no slot");
     if (value == 0)
       fail("holding snr_ready low replaced no report");
+
+    // Every ring filled, and every carrier lost a report
+    for (int c = 0; c < 4; c++) begin
+      int dropped;
+      dropped = burst_drops.exists(rings_bursts[c]) ? burst_drops[rings_bursts[c]] : 0;
+      note($sformatf("carrier %0d: %0d slots dropped with a full ring", c, dropped));
+      if (dropped == 0)
+        fail($sformatf("carrier %0d: its 1,024-entry ring never filled", c));
+      if (value[8*c +: 8] == 8'd0)
+        fail($sformatf("carrier %0d: no SNR report replaced", c));
+    end
+
+    // The report in the port register goes first, then the waiting ones in
+    // carrier order
+    note($sformatf("reports after snr_ready rose: %p", snr_order));
+    if (snr_order.size() != 5)
+      fail($sformatf("%0d reports after snr_ready rose, 5 expected", snr_order.size()));
+    for (int k = 2; k < snr_order.size(); k++)
+      if (snr_order[k] <= snr_order[k - 1]) begin
+        fail($sformatf("reports after snr_ready rose out of carrier order: %p", snr_order));
+        break;
+      end
   endtask
 
   // llr_ready low from the end of the first burst for three quarters of
@@ -1884,7 +2176,7 @@ module touba_demod_tb;
       core_period = 9.615;
     void'($urandom(seed));
     window_start = 1.0e12;
-    watchdog_us  = 500.0;
+    watchdog_us  = (test_name == "backpressure") ? 900.0 : 500.0;
     release_ns   = 163.0;
     note($sformatf("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period));
 
@@ -1907,6 +2199,12 @@ module touba_demod_tb;
       "stalls":       build_stalls();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    for (int c = 0; c < 4; c++)
+      if (early_trials[c] > 0)
+        build_early_ends(c, early_trials[c], early_long);
+    if (stuck_draws != 0)
+      fail($sformatf("%0d bursts found no noise draw that gives every slot its own reciprocal",
+                     stuck_draws));
     build_expectations();
 
     if (test_name == "axi")

@@ -8,6 +8,8 @@ package touba_stim_pkg;
 
   localparam real TWO_PI = 6.283185307179586;
 
+  int stuck_draws = 0;
+
   // ============================================================================
   // Random numbers
   // ============================================================================
@@ -43,12 +45,14 @@ package touba_stim_pkg;
   // ============================================================================
 
   // h(t) = gain exp(j (phase + rotation t)), t counted in the burst's own
-  // symbols, with complex Gaussian noise of deviation sigma per component.
+  // symbols, with complex Gaussian noise of deviation sigma per component,
+  // scaled slot by slot where a noise profile is set.
   class channel;
     real gain;
     real phase;
     real rotation;
     real sigma;
+    real slot_noise [$];
     int  labels [$];
 
     function new(real gain_value, real phase_value, real rotation_value, real sigma_value);
@@ -58,13 +62,29 @@ package touba_stim_pkg;
       sigma    = sigma_value;
     endfunction
 
+    // Noise deviation of each slot drawn log-uniformly over swing^-1 to
+    // swing times sigma, alternately from the lower and the upper half of
+    // that range so that the noise variance moves at every pilot block
+    function void vary_noise(int slots, real swing);
+      slot_noise.delete();
+      for (int n = 0; n < slots; n++) begin
+        real exponent;
+        exponent = (n % 2 == 0) ? -uniform() : uniform();
+        slot_noise.push_back($pow(swing, exponent));
+      end
+    endfunction
+
     function void receive(int t, real x_i, real x_q, output int y_i, output int y_q);
       real h_i;
       real h_q;
-      h_i = gain * $cos(phase + rotation * t);
-      h_q = gain * $sin(phase + rotation * t);
-      y_i = clip12(h_i * x_i - h_q * x_q + sigma * gaussian());
-      y_q = clip12(h_i * x_q + h_q * x_i + sigma * gaussian());
+      real deviation;
+      h_i       = gain * $cos(phase + rotation * t);
+      h_q       = gain * $sin(phase + rotation * t);
+      deviation = sigma;
+      if (t / SLOT_SYMBOLS < slot_noise.size())
+        deviation = sigma * slot_noise[t / SLOT_SYMBOLS];
+      y_i = clip12(h_i * x_i - h_q * x_q + deviation * gaussian());
+      y_q = clip12(h_i * x_q + h_q * x_i + deviation * gaussian());
     endfunction
 
     // A burst of `count` symbols (a whole burst is burst_len * 128) through
@@ -98,6 +118,36 @@ package touba_stim_pkg;
         receive(t, x_i, x_q, y_i, y_q);
         burst.add_symbol(y_i, y_q);
       end
+      return burst;
+    endfunction
+
+    // With a swing above 1, the noise varies slot by slot, and the burst is
+    // drawn again until no two neighbouring slots closed by a pilot block
+    // share a reciprocal. stuck_draws counts the bursts that never get there.
+    function demod_burst transmit_varied(demod_config cfg, int carrier, bit apsk, int burst_len,
+                                         int count, real swing);
+      demod_burst burst;
+      if (swing <= 1.0)
+        return transmit(cfg, carrier, apsk, burst_len, count);
+      for (int draw = 0; draw < 20; draw++) begin
+        longint signal_sum;
+        longint noise_sum;
+        int     inv [2];
+        int     msb [2];
+        bit     distinct;
+        vary_noise((count + SLOT_SYMBOLS - 1) / SLOT_SYMBOLS, swing);
+        burst = transmit(cfg, carrier, apsk, burst_len, count);
+        demod_burst_pilots(burst, signal_sum, noise_sum);
+        distinct = 1;
+        for (int m = 8; m < burst.blocks; m++) begin
+          reciprocal(burst.noise_var[m], inv[m % 2], msb[m % 2]);
+          if (m > 8 && inv[0] == inv[1] && msb[0] == msb[1])
+            distinct = 0;
+        end
+        if (distinct)
+          return burst;
+      end
+      stuck_draws++;
       return burst;
     endfunction
   endclass
