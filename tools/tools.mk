@@ -17,8 +17,10 @@ synthesize       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # ==============================================================================
 
 LAYOUT_TOOL     := laypnr
+LAYOUT_HOOKS    := tools/layout_hooks.tcl
 # $(call layout_stage,script,log)
-layout_stage     = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+layout_stage     = LAYOUT_HOOKS="$(LAYOUT_HOOKS)" \
+                   $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # ==============================================================================
 # Pictures and checks on the layout
