@@ -14,7 +14,7 @@ KIT_DIR       := $(BUILD)/kit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place picture check-floorplan clean
+.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -92,9 +92,13 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum $(SRAM_LIBS)
 # Layout stages
 # ==============================================================================
 
-export TECH_LEF CELL_LEF RC_SETTINGS LIB_SLOW LIB_FAST SDC_FUNC FLOW_DIR
+RC_RULES_DIR  := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_MAX  := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_MIN  := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-STAGE_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
+export TECH_LEF CELL_LEF RC_SETTINGS LIB_SLOW LIB_FAST SDC_FUNC SDC_SHIFT FLOW_DIR RC_RULES_MAX RC_RULES_MIN
+
+STAGE_COMMON  := flow/settings.tcl flow/load.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
 
 # $(call layout,stage,script,input)
 define layout
@@ -103,10 +107,21 @@ define layout
 	$(call layout_stage,$(2),$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
+# Timing of a routed stage on its extracted wires, in a session of its own
+# $(call stage_report,stage)
+define stage_report
+	SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" REPORT_STAGE=$(1) STAGE_INPUT=$(FLOW_DIR)/$(1).odb \
+	$(call layout_stage,flow/report.tcl,$(FLOW_DIR)/$(1)_report.log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1)_report.log; exit 1; }
+	cat $(FLOW_DIR)/reports/$(1)_summary.txt
+endef
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
 scan:      $(FLOW_DIR)/3_scan.odb
 place:     $(FLOW_DIR)/4_place.odb
+cts:       $(FLOW_DIR)/5_cts.odb
+route:     $(FLOW_DIR)/6_final.odb
+eco:       $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/1_floorplan.sum: FORCE | $(NETLIST) $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call stamp,$@,$(NETLIST) $(STAGE_COMMON) flow/floorplan.tcl)
@@ -128,6 +143,93 @@ $(FLOW_DIR)/4_place.sum: FORCE | $(FLOW_DIR)/3_scan.odb
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sum
 	$(call layout,4_place,flow/place.tcl,$(FLOW_DIR)/3_scan.odb)
 
+$(FLOW_DIR)/5_cts.sum: FORCE | $(FLOW_DIR)/4_place.odb
+	$(call stamp,$@,$(FLOW_DIR)/4_place.odb $(STAGE_COMMON) flow/cts.tcl)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
+	$(call layout,5_cts,flow/cts.tcl,$(FLOW_DIR)/4_place.odb)
+
+$(FLOW_DIR)/6_final.sum: FORCE | $(FLOW_DIR)/5_cts.odb
+	$(call stamp,$@,$(FLOW_DIR)/5_cts.odb $(STAGE_COMMON) flow/route.tcl flow/report.tcl)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
+	$(call layout,6_final,flow/route.tcl,$(FLOW_DIR)/5_cts.odb)
+	$(call stage_report,6_final)
+
+$(FLOW_DIR)/7_eco.sum: FORCE | $(FLOW_DIR)/6_final.odb
+	$(call stamp,$@,$(FLOW_DIR)/6_final.odb $(STAGE_COMMON) flow/eco.tcl flow/report.tcl)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sum
+	$(call layout,7_eco,flow/eco.tcl,$(FLOW_DIR)/6_final.odb)
+	$(call stage_report,7_eco)
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+PYTHON_EXE    ?= python3
+KLAYOUT_TECH  := $(PLATFORM)/sky130hd.lyt
+CELL_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS      := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+# $(call stream,stage)
+define stream
+	DEF=$(FLOW_DIR)/$(1).def GDS=$(FLOW_DIR)/$(1).gds TOP=$(DESIGN_TOP) KLAYOUT_TECH=$(KLAYOUT_TECH) \
+	SRAM_LEFS="$(SRAM_LEFS)" CELL_GDS="$(CELL_GDS) $(SRAM_GDS)" \
+	$(PYTHON_EXE) flow/stream_gds.py > $(FLOW_DIR)/$(1)_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/$(1)_gds.log; exit 1; }
+endef
+
+# $(call routed_picture,stage)
+define routed_picture
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$(1).def IMAGE=$(FLOW_DIR)/$(1).png IMAGE_WIDTH=900 \
+	SRAM_LEFS="$(SRAM_LEFS)" $(call view_script,scripts/picture.tcl,$(FLOW_DIR)/$(1)_picture.log) \
+	> /dev/null 2>&1 || { tail -5 $(FLOW_DIR)/$(1)_picture.log; exit 1; }
+endef
+
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
+	$(call stream,6_final)
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb scripts/picture.tcl
+	$(call routed_picture,6_final)
+
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb flow/stream_gds.py
+	$(call stream,7_eco)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# Views come from the ECO's database, the last routed one
+VIEW_DIR      := $(BUILD)/views
+VIEW_STAGE    := 7_eco
+VIEW_FILES    := $(VIEW_DIR)/$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v \
+                 $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc \
+                 $(foreach corner,ss ff,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/$(VIEW_STAGE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are made from constraints without the driving cells,
+# which name the slow library
+$(VIEW_DIR)/model.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/touba_demod_common.sdc > $(VIEW_DIR)/touba_demod_common.sdc
+	cp $(SDC_FUNC) $@
+
+# One session for each corner, so that neither model takes the other's delays
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib $(VIEW_DIR)/$(DESIGN_TOP)_%.spef &: $(FLOW_DIR)/$(VIEW_STAGE).odb $(VIEW_DIR)/model.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) MODEL_SDC=$(VIEW_DIR)/model.sdc SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	STAGE_INPUT=$(FLOW_DIR)/$(VIEW_STAGE).odb \
+	$(call layout_stage,flow/views.tcl,$(VIEW_DIR)/views_$*.log) > /dev/null 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc &: \
+		$(FLOW_DIR)/$(VIEW_STAGE).odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=layout VIEW_DIR=$(VIEW_DIR) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	STAGE_INPUT=$(FLOW_DIR)/$(VIEW_STAGE).odb \
+	$(call layout_stage,flow/views.tcl,$(VIEW_DIR)/views_layout.log) > /dev/null 2>&1 || { tail -20 $(VIEW_DIR)/views_layout.log; exit 1; }
+
 # ==============================================================================
 # Checks and pictures
 # ==============================================================================
@@ -141,7 +243,7 @@ picture: $(FLOW_DIR)/4_place.odb
 	$(call view_script,scripts/picture.tcl,$(FLOW_DIR)/picture.log)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KIT_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KIT_DIR) $(VIEW_DIR)
 
 # ==============================================================================
 # Sign-off reports

@@ -79,10 +79,12 @@ set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 # South: scan ports and scan paths
 # ==============================================================================
 
-# Scan inputs reach scan data pins only, which the bound below covers
+# Scan inputs are idle in this mode and reach scan data pins only, which the
+# bound below covers. They carry no outside delay and no tree latency, so the
+# bound is the wire's own rather than what is left of a period after them.
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_outside -max 8.0 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay -clock core_clk -max 0.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
 
 # Flops ignore their scan data while scan_en is low, and chains cross clock
 # domains through lockup latches. Paths into scan data pins and out of the
@@ -90,7 +92,10 @@ set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 # mode times them in full.
 set scan_paths [concat [get_pins -quiet */SCD] [get_ports scan_out*]]
 set_max_delay 9.6 -ignore_clock_latency -to $scan_paths
-# Hold on scan paths matters only while shifting, where shift mode checks it
+# Hold on scan paths matters only while shifting, where shift mode checks it.
+# With scan_en low every scan flop takes D (Liberty next_state
+# (D&!SCE)|(SCD&SCE)), and the equivalence check of the stitched netlist
+# with scan_en held at 0 (make equiv) proves that no SCD value reaches state.
 set_false_path -hold -to $scan_paths
 
 # ==============================================================================

@@ -49,11 +49,16 @@ global_connect
 # Repair
 # ==============================================================================
 
-# The flow's own fanout bound gives scan_en and the resets buffer trees
+# The flow's own fanout bound gives scan_en and the resets buffer trees.
+# Their ports stand under case analysis, whose nets repair otherwise leaves
+# with all their loads.
 set_max_fanout $place_max_fanout [current_design]
 
+# Every port that switches gets a buffer of its own, which sign-off asks for
+buffer_ports
+
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -116,6 +116,82 @@ set place_max_fanout    24
 set setup_margin        0.0
 
 # ==============================================================================
+# Clock trees
+# ==============================================================================
+
+set tie_master            sky130_fd_sc_hd__conb_1
+set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
+
+# Clock muxes, kept at this size beside their pins
+set clock_muxes {
+    core_clk u_core_clk_mux.u_mux
+    cfg_clk  u_cfg_clk_mux.u_mux
+    rx_fclk  u_rx_clk_mux.u_mux
+}
+set clock_mux_master      sky130_fd_sc_hd__mux2_8
+set clock_mux_inset       5.0
+set sram_gate_master      sky130_fd_sc_hd__sdlclkp_4
+
+# Trees of inverters, which are faster per stage than buffers
+set cts_root_buffer       sky130_fd_sc_hd__clkinv_16
+set cts_buffers           {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set cts_max_skew          0.6
+set cts_max_slew          0.45
+set cts_cluster_size      24
+set cts_cluster_diameter  60.0
+
+# Receive capture tap and lane delays
+set cts_tap_buffer        sky130_fd_sc_hd__clkbuf_16
+set rx_lane_ports         {rx_i* rx_q* rx_valid rx_start rx_tag*}
+set rx_lane_delay_cell    sky130_fd_sc_hd__clkdlybuf4s50_1
+
+# Delay cells at the cfg_clk root: the long cell where the gap exceeds
+# cfg_long_delay, else the short one
+set cfg_balance_tolerance 0.1
+set cfg_long_delay        0.9
+set cfg_long_delay_cell   sky130_fd_sc_hd__clkdlybuf4s50_2
+set cfg_short_delay_cell  sky130_fd_sc_hd__clkbuf_8
+set cfg_delay_steps       8
+
+# Repair on the built trees
+set cts_setup_margin      0.0
+set cts_hold_margin       0.1
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Global-route capacity kept back for pin access on met1 only. The die is
+# full enough that a reserve on the upper layers (0.45, 0.35, 0.15 and 0.15
+# were tried) shows as 9,000 tracks of overflow, which detailed routing then
+# closed without a violation.
+set route_layer_adjustments {
+    met1 0.10
+    met2 0.0
+    met3 0.0
+    met4 0.0
+}
+set route_bottom_layer   met1
+set route_top_layer      met4
+set route_setup_margin   0.0
+set route_hold_margin    0.05
+set antenna_diode        sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set filler_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+set eco_rounds           3
+set eco_setup_margin     0.05
+set eco_hold_margin      0.02
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 

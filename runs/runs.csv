@@ -5,3 +5,8 @@ place_first_rtl_free_scan,place,2,-0.089,-0.223,0.702,,,5751593,180387
 place_first_rtl_free_scan,place,1,-0.317,-3.278,0.354,,,5220706,139138
 place_first_rtl_layers,place,2,0.081,0.000,0.538,,,5754428,180387
 place_first_rtl_layers,place,1,-0.114,-0.270,0.333,,,5199105,139138
+route_fill_padding,route,1,,,,8119,,,121470
+route_first_layout,route,1,-0.914,-290.142,0.100,7390,0,4954630,121470
+route_first_layout_eco,eco,1,-0.300,-54.130,0.101,,0,4961797,121470
+route_rule_estimates,route,1,0.048,0.000,0.108,9765,0,4985446,121470
+route_rule_estimates_eco,eco,1,0.113,0.000,0.108,,0,4985703,121470

@@ -10,10 +10,11 @@ patience = 3
 # rising edges aligned, and paths between the two are timed as synchronous
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# The ECO's database is the last routed one
 [files]
 synth = "build/synth/touba_demod.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/flow/7_eco.def"
+gds   = "build/flow/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,11 +32,127 @@ sdc  = ["constraints/touba_demod_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout is made with run-time copies of the SRAM views: the LEF gains a
+# gate area on each input pin for antenna repair, and the Liberty loses the
+# 0.04 ns slew limit on address and mask pins. The kit has a typical view
+# only, which serves at every corner with the derates of the constraints.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+
+[macro.lib]
+slow    = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+fast    = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+
+[macro.lib]
+slow    = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+fast    = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+
+[[timing.macro_pin]]
+name   = ["u_symbol_buffer.u_bank*.u_macro/addr0*", "u_symbol_buffer.u_bank*.u_macro/addr1*",
+          "u_symbol_buffer.u_bank*.u_macro/wmask0*",
+          "u_pilot_store.u_pilot*.u_macro/addr0*", "u_pilot_store.u_pilot*.u_macro/addr1*",
+          "u_pilot_store.u_pilot*.u_macro/wmask0*",
+          "u_coef_store.u_coef*.u_macro/addr0*", "u_coef_store.u_coef*.u_macro/addr1*",
+          "u_coef_store.u_coef*.u_macro/wmask0*"]
+reason = "The kit's SRAM views limit address and mask slew to 0.04 ns, the end of their own characterization tables and below what any cell of the library drives. These pins are held to the 0.5 ns limit that the constraints set on every net."
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The chip feeds the block from a flip-chip bump array of 190.4 um pitch (seven
+# met5 strap pitches), VDD and VSS in alternate columns, each bump on the met5
+# strap of its net beneath it.
+[power]
+sources.VDD = [
+    ["met5", 95.2, 92.48], ["met5", 95.2, 282.88], ["met5", 95.2, 473.28], ["met5", 95.2, 663.68],
+    ["met5", 95.2, 854.08], ["met5", 95.2, 1044.48], ["met5", 95.2, 1234.88], ["met5", 95.2, 1425.28],
+    ["met5", 95.2, 1615.68], ["met5", 95.2, 1806.08], ["met5", 95.2, 1996.48], ["met5", 95.2, 2186.88],
+    ["met5", 95.2, 2377.28], ["met5", 476.0, 92.48], ["met5", 476.0, 282.88], ["met5", 476.0, 473.28],
+    ["met5", 476.0, 663.68], ["met5", 476.0, 854.08], ["met5", 476.0, 1044.48], ["met5", 476.0, 1234.88],
+    ["met5", 476.0, 1425.28], ["met5", 476.0, 1615.68], ["met5", 476.0, 1806.08], ["met5", 476.0, 1996.48],
+    ["met5", 476.0, 2186.88], ["met5", 476.0, 2377.28], ["met5", 856.8, 92.48], ["met5", 856.8, 282.88],
+    ["met5", 856.8, 473.28], ["met5", 856.8, 663.68], ["met5", 856.8, 854.08], ["met5", 856.8, 1044.48],
+    ["met5", 856.8, 1234.88], ["met5", 856.8, 1425.28], ["met5", 856.8, 1615.68], ["met5", 856.8, 1806.08],
+    ["met5", 856.8, 1996.48], ["met5", 856.8, 2186.88], ["met5", 856.8, 2377.28], ["met5", 1237.6, 92.48],
+    ["met5", 1237.6, 282.88], ["met5", 1237.6, 473.28], ["met5", 1237.6, 663.68], ["met5", 1237.6, 854.08],
+    ["met5", 1237.6, 1044.48], ["met5", 1237.6, 1234.88], ["met5", 1237.6, 1425.28], ["met5", 1237.6, 1615.68],
+    ["met5", 1237.6, 1806.08], ["met5", 1237.6, 1996.48], ["met5", 1237.6, 2186.88], ["met5", 1237.6, 2377.28],
+    ["met5", 1618.4, 92.48], ["met5", 1618.4, 282.88], ["met5", 1618.4, 473.28], ["met5", 1618.4, 663.68],
+    ["met5", 1618.4, 854.08], ["met5", 1618.4, 1044.48], ["met5", 1618.4, 1234.88], ["met5", 1618.4, 1425.28],
+    ["met5", 1618.4, 1615.68], ["met5", 1618.4, 1806.08], ["met5", 1618.4, 1996.48], ["met5", 1618.4, 2186.88],
+    ["met5", 1618.4, 2377.28], ["met5", 1999.2, 92.48], ["met5", 1999.2, 282.88], ["met5", 1999.2, 473.28],
+    ["met5", 1999.2, 663.68], ["met5", 1999.2, 854.08], ["met5", 1999.2, 1044.48], ["met5", 1999.2, 1234.88],
+    ["met5", 1999.2, 1425.28], ["met5", 1999.2, 1615.68], ["met5", 1999.2, 1806.08], ["met5", 1999.2, 1996.48],
+    ["met5", 1999.2, 2186.88], ["met5", 1999.2, 2377.28], ["met5", 2380.0, 92.48], ["met5", 2380.0, 282.88],
+    ["met5", 2380.0, 473.28], ["met5", 2380.0, 663.68], ["met5", 2380.0, 854.08], ["met5", 2380.0, 1044.48],
+    ["met5", 2380.0, 1234.88], ["met5", 2380.0, 1425.28], ["met5", 2380.0, 1615.68], ["met5", 2380.0, 1806.08],
+    ["met5", 2380.0, 1996.48], ["met5", 2380.0, 2186.88], ["met5", 2380.0, 2377.28], ["met5", 2760.8, 92.48],
+    ["met5", 2760.8, 282.88], ["met5", 2760.8, 473.28], ["met5", 2760.8, 663.68], ["met5", 2760.8, 854.08],
+    ["met5", 2760.8, 1044.48], ["met5", 2760.8, 1234.88], ["met5", 2760.8, 1425.28], ["met5", 2760.8, 1615.68],
+    ["met5", 2760.8, 1806.08], ["met5", 2760.8, 1996.48], ["met5", 2760.8, 2186.88], ["met5", 2760.8, 2377.28],
+    ["met5", 3141.6, 92.48], ["met5", 3141.6, 282.88], ["met5", 3141.6, 473.28], ["met5", 3141.6, 663.68],
+    ["met5", 3141.6, 854.08], ["met5", 3141.6, 1044.48], ["met5", 3141.6, 1234.88], ["met5", 3141.6, 1425.28],
+    ["met5", 3141.6, 1615.68], ["met5", 3141.6, 1806.08], ["met5", 3141.6, 1996.48], ["met5", 3141.6, 2186.88],
+    ["met5", 3141.6, 2377.28], ["met5", 3522.4, 92.48], ["met5", 3522.4, 282.88], ["met5", 3522.4, 473.28],
+    ["met5", 3522.4, 663.68], ["met5", 3522.4, 854.08], ["met5", 3522.4, 1044.48], ["met5", 3522.4, 1234.88],
+    ["met5", 3522.4, 1425.28], ["met5", 3522.4, 1615.68], ["met5", 3522.4, 1806.08], ["met5", 3522.4, 1996.48],
+    ["met5", 3522.4, 2186.88], ["met5", 3522.4, 2377.28]
+]
+
+sources.VSS = [
+    ["met5", 285.6, 78.88], ["met5", 285.6, 269.28], ["met5", 285.6, 459.68], ["met5", 285.6, 650.08],
+    ["met5", 285.6, 840.48], ["met5", 285.6, 1030.88], ["met5", 285.6, 1221.28], ["met5", 285.6, 1411.68],
+    ["met5", 285.6, 1602.08], ["met5", 285.6, 1792.48], ["met5", 285.6, 1982.88], ["met5", 285.6, 2173.28],
+    ["met5", 285.6, 2363.68], ["met5", 666.4, 78.88], ["met5", 666.4, 269.28], ["met5", 666.4, 459.68],
+    ["met5", 666.4, 650.08], ["met5", 666.4, 840.48], ["met5", 666.4, 1030.88], ["met5", 666.4, 1221.28],
+    ["met5", 666.4, 1411.68], ["met5", 666.4, 1602.08], ["met5", 666.4, 1792.48], ["met5", 666.4, 1982.88],
+    ["met5", 666.4, 2173.28], ["met5", 666.4, 2363.68], ["met5", 1047.2, 78.88], ["met5", 1047.2, 269.28],
+    ["met5", 1047.2, 459.68], ["met5", 1047.2, 650.08], ["met5", 1047.2, 840.48], ["met5", 1047.2, 1030.88],
+    ["met5", 1047.2, 1221.28], ["met5", 1047.2, 1411.68], ["met5", 1047.2, 1602.08], ["met5", 1047.2, 1792.48],
+    ["met5", 1047.2, 1982.88], ["met5", 1047.2, 2173.28], ["met5", 1047.2, 2363.68], ["met5", 1428.0, 78.88],
+    ["met5", 1428.0, 269.28], ["met5", 1428.0, 459.68], ["met5", 1428.0, 650.08], ["met5", 1428.0, 840.48],
+    ["met5", 1428.0, 1030.88], ["met5", 1428.0, 1221.28], ["met5", 1428.0, 1411.68], ["met5", 1428.0, 1602.08],
+    ["met5", 1428.0, 1792.48], ["met5", 1428.0, 1982.88], ["met5", 1428.0, 2173.28], ["met5", 1428.0, 2363.68],
+    ["met5", 1808.8, 78.88], ["met5", 1808.8, 269.28], ["met5", 1808.8, 459.68], ["met5", 1808.8, 650.08],
+    ["met5", 1808.8, 840.48], ["met5", 1808.8, 1030.88], ["met5", 1808.8, 1221.28], ["met5", 1808.8, 1411.68],
+    ["met5", 1808.8, 1602.08], ["met5", 1808.8, 1792.48], ["met5", 1808.8, 1982.88], ["met5", 1808.8, 2173.28],
+    ["met5", 1808.8, 2363.68], ["met5", 2189.6, 78.88], ["met5", 2189.6, 269.28], ["met5", 2189.6, 459.68],
+    ["met5", 2189.6, 650.08], ["met5", 2189.6, 840.48], ["met5", 2189.6, 1030.88], ["met5", 2189.6, 1221.28],
+    ["met5", 2189.6, 1411.68], ["met5", 2189.6, 1602.08], ["met5", 2189.6, 1792.48], ["met5", 2189.6, 1982.88],
+    ["met5", 2189.6, 2173.28], ["met5", 2189.6, 2363.68], ["met5", 2570.4, 78.88], ["met5", 2570.4, 269.28],
+    ["met5", 2570.4, 459.68], ["met5", 2570.4, 650.08], ["met5", 2570.4, 840.48], ["met5", 2570.4, 1030.88],
+    ["met5", 2570.4, 1221.28], ["met5", 2570.4, 1411.68], ["met5", 2570.4, 1602.08], ["met5", 2570.4, 1792.48],
+    ["met5", 2570.4, 1982.88], ["met5", 2570.4, 2173.28], ["met5", 2570.4, 2363.68], ["met5", 2951.2, 78.88],
+    ["met5", 2951.2, 269.28], ["met5", 2951.2, 459.68], ["met5", 2951.2, 650.08], ["met5", 2951.2, 840.48],
+    ["met5", 2951.2, 1030.88], ["met5", 2951.2, 1221.28], ["met5", 2951.2, 1411.68], ["met5", 2951.2, 1602.08],
+    ["met5", 2951.2, 1792.48], ["met5", 2951.2, 1982.88], ["met5", 2951.2, 2173.28], ["met5", 2951.2, 2363.68],
+    ["met5", 3332.0, 78.88], ["met5", 3332.0, 269.28], ["met5", 3332.0, 459.68], ["met5", 3332.0, 650.08],
+    ["met5", 3332.0, 840.48], ["met5", 3332.0, 1030.88], ["met5", 3332.0, 1221.28], ["met5", 3332.0, 1411.68],
+    ["met5", 3332.0, 1602.08], ["met5", 3332.0, 1792.48], ["met5", 3332.0, 1982.88], ["met5", 3332.0, 2173.28],
+    ["met5", 3332.0, 2363.68], ["met5", 3712.8, 78.88], ["met5", 3712.8, 269.28], ["met5", 3712.8, 459.68],
+    ["met5", 3712.8, 650.08], ["met5", 3712.8, 840.48], ["met5", 3712.8, 1030.88], ["met5", 3712.8, 1221.28],
+    ["met5", 3712.8, 1411.68], ["met5", 3712.8, 1602.08], ["met5", 3712.8, 1792.48], ["met5", 3712.8, 1982.88],
+    ["met5", 3712.8, 2173.28], ["met5", 3712.8, 2363.68]
+]
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches between clock domains on a scan chain, inserted when the chains are stitched. Each is transparent while the clock of the flop before it is low, so the next domain takes the bit half a scan period later."
 
 # ----------------------------------------------------------------------------
 # Crossings

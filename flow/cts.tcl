@@ -1,0 +1,260 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, then setup and hold repair
+# ------------------------------------------------------------------------------
+
+set read_constraints 0
+source [file join [file dirname [info script]] load.tcl]
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
+set reports [file join [flow_input FLOW_DIR] reports]
+file mkdir $reports
+
+read_sdc -mode func [flow_input SDC_FUNC]
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+proc micron {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# Input pins on a net, the clock pins of its sinks
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# A clock buffer at a point (database units), with a net of its own behind
+# it. The net takes a name apart from the buffer's, since a parasitics file
+# maps both into one name space.
+proc clock_buffer {name x y {input NULL}} {
+    global block db cts_tap_buffer
+    set inst [odb::dbInst_create $block [$db findMaster $cts_tap_buffer] ${name}_buffer]
+    if {$input ne "NULL"} {
+        [$inst findITerm A] connect $input
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+proc move_sinks {sinks net} {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc sink_centroid {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# ==============================================================================
+# Clock muxes
+# ==============================================================================
+
+# Each clock mux stands on the core edge beside its clock pin. Placement
+# repair and the tree builder size the muxes as loads ask (the core mux came
+# out as mux2_2, at 0.7 ns), so they are set to the strongest size and kept.
+set core [$block getCoreArea]
+foreach {port mux} $clock_muxes {
+    set box  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set inst [$block findInst $mux]
+    $inst swapMaster [$db findMaster $clock_mux_master]
+    set_dont_touch [get_cells $mux]
+    set inset [expr {round($clock_mux_inset * $dbu)}]
+    if {[$box yMax] <= [$core yMin]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {[$core yMin] + $inset}]
+    } else {
+        set x [expr {[$core xMin] + $inset}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# ==============================================================================
+# SRAM clock gates
+# ==============================================================================
+
+# Each SRAM port's clock gate stands at the macro's clock pin at full size,
+# kept from sizing. Left to placement and the tree builder, a gate stood up
+# to 700 um from its pin as sdlclkp_1, and the SRAM pins arrived 0.8 ns apart.
+set sram_gates 0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    foreach iterm [net_sinks [output_net $inst GCLK]] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        $inst swapMaster [$db findMaster $sram_gate_master]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set_dont_touch [get_cells [$inst getName]]
+        incr sram_gates
+    }
+}
+puts "cts: $sram_gates SRAM clock gates at their pins"
+
+# ==============================================================================
+# rx_fclk taps
+# ==============================================================================
+
+# The capture flops hang on taps of their own right behind the mux, which
+# the tree builder leaves alone, so their insertion stays short. One tap for
+# each edge keeps the clock slew at the flops under 150 ps at the typical
+# corner, which one tap for all 56 flops did not.
+set rx_mux_net [output_net [$block findInst u_rx_clk_mux.u_mux] X]
+set capture_sinks {}
+foreach iterm [net_sinks $rx_mux_net] {
+    set inst [$iterm getInst]
+    if {![string match "u_rx_capture.*" [$inst getName]]} continue
+    set edge [expr {[$inst findITerm CLK_N] ne "NULL" ? "fall" : "rise"}]
+    dict lappend capture_sinks $edge $iterm
+}
+set capture_nets {}
+dict for {edge sinks} $capture_sinks {
+    lassign [sink_centroid $sinks] x y
+    set net [clock_buffer rx_capture_${edge}_clock $x $y $rx_mux_net]
+    move_sinks $sinks $net
+    lappend capture_nets $net
+}
+
+detailed_placement
+
+# ==============================================================================
+# Trees
+# ==============================================================================
+
+estimate_parasitics -placement
+set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -skip_nets [lmap net $capture_nets {$net getName}]
+clock_tree_synthesis -no_gate_clones \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+report_cts -out_file [file join $reports cts_trees.rpt]
+
+# The tree builder evens the capture taps with the FIFO by a chain ahead of
+# them. The chains are taken out so that the capture flops see the clock
+# early, and hold repair pads the capture-to-FIFO paths instead.
+foreach net $capture_nets {
+    set tap_input [[$block findInst "[$net getName]_buffer"] findITerm A]
+    set chain_net [$tap_input getNet]
+    $tap_input disconnect
+    $tap_input connect $rx_mux_net
+    while {$chain_net ne $rx_mux_net && ![llength [net_sinks $chain_net]]} {
+        set driver [lindex [lmap iterm [$chain_net getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+        }] 0]
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $chain_net
+        set chain_net $input_net
+    }
+}
+
+# ==============================================================================
+# cfg_clk against core_clk
+# ==============================================================================
+
+# Paths between the two clocks are timed as synchronous, but the cfg tree is
+# far smaller and ends earlier. Delay cells at its root bring its mean
+# arrival at the slow corner to within a tolerance of the core's.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The cells go in right behind the mux, which is kept meanwhile
+set cfg_mux_net [output_net [$block findInst u_cfg_clk_mux.u_mux] X]
+unset_dont_touch [get_cells u_cfg_clk_mux.u_mux]
+set cfg_delays {}
+for {set step 0} {$step < $cfg_delay_steps} {incr step} {
+    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+    puts [format "cts: cfg_clk arrives %.3f ns before core_clk" $gap]
+    if {$gap < $cfg_balance_tolerance} break
+    set cell [expr {$gap > $cfg_long_delay ? $cfg_long_delay_cell : $cfg_short_delay_cell}]
+    lappend cfg_delays [insert_buffer -buffer_cell $cell -net [get_nets [$cfg_mux_net getName]] \
+        -buffer_name cfg_clock_delay -net_name cfg_clock_delayed]
+    estimate_parasitics -placement
+}
+foreach delay $cfg_delays {
+    set_dont_touch $delay
+}
+set_dont_touch [get_cells u_cfg_clk_mux.u_mux]
+
+# ==============================================================================
+# Receive lane delays
+# ==============================================================================
+
+# A lane's data reaches its capture flops straight from the pin, well ahead
+# of the clock through the mux and the tap. One delay cell on each lane
+# brings the data less the clock into the window at both corners. The cells
+# are kept out of repair, which would remove them.
+foreach port [get_ports $rx_lane_ports] {
+    set net [get_nets -of_objects $port]
+    set cell [insert_buffer -buffer_cell $rx_lane_delay_cell -net $net \
+        -buffer_name rx_lane_delay -net_name rx_lane_delayed]
+    set_dont_touch $cell
+}
+
+
+# ==============================================================================
+# Constraints on the built trees
+# ==============================================================================
+
+estimate_parasitics -placement
+read_modes
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_clock_latency -digits 3                                       > [file join $reports cts_latency.rpt]
+report_clock_skew -digits 3                                          > [file join $reports cts_skew.rpt]
+report_checks -path_delay max -group_path_count 5 -format end        > [file join $reports cts_setup_ends.rpt]
+report_checks -path_delay min -group_path_count 5 -format end        > [file join $reports cts_hold_ends.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.rpt]
+report_design_area                                                   > [file join $reports cts_area.rpt]
+
+write_stage 5_cts

@@ -1,0 +1,150 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : last timing and routing repairs on the routed database
+# ------------------------------------------------------------------------------
+
+set read_constraints 0
+source [file join [file dirname [info script]] load.tcl]
+
+set block   [ord::get_db_block]
+set folder  [flow_input FLOW_DIR]
+set reports [file join $folder reports]
+file mkdir $reports
+
+read_modes
+read_stage_parasitics 6_final
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Master, place and nets of every cell but fill, so that the nets whose pins
+# change or move can be found after an edit
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::filler_cells} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+proc electrical_violations {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# ==============================================================================
+# Rounds
+# ==============================================================================
+
+# Each round repairs what the extracted wires show, routes the touched nets
+# again and extracts afresh. A round's repair can itself lengthen a rerouted
+# net, which only the next extraction shows, so the rounds go on until
+# nothing is left or the limit is reached.
+set round 0
+while 1 {
+    set drc_report [file join $reports eco_drc_$round.rpt]
+    detailed_route -check_only -output_drc $drc_report
+    set markers    [router_markers $drc_report]
+    set setup      [sta::worst_slack -max]
+    set hold       [sta::worst_slack -min]
+    set electrical [electrical_violations]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations" \
+        $round $setup $hold $electrical $markers]
+    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers) || $round == $eco_rounds} break
+    incr round
+
+    # Fill and decap make room for the repairs and go in again afterwards
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $filler_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set before [cell_states]
+
+    global_route -start_incremental
+    if {$electrical} {
+        repair_design -case_ports
+    }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    detailed_placement
+    check_placement
+
+    # Nets on a new, removed, moved or resized cell lose their wires, so
+    # that the router draws them again
+    set after [cell_states]
+    set touched {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            foreach net [lindex $state 3] {
+                dict set touched $net 1
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net [lindex $state 3] {
+                dict set touched $net 1
+            }
+        }
+    }
+    set rewired 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    global_route -end_incremental
+    puts "eco: round $round, [expr {[dict size $after] - [dict size $before]}] cells added, $rewired nets rewired"
+
+    # The router cures the antennas of the new wires itself
+    detailed_route -output_drc [file join $reports eco_route_$round.rpt] \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -verbose 1
+    set_placement_padding -masters $tie_master -left 0 -right 0
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+    set_placement_padding -masters $tie_master -left 1 -right 1
+
+    # Extraction drops the router's patches from the session, so each round
+    # writes its layout first
+    check_antennas -report_file [file join $reports eco_antennas.rpt]
+    write_stage 7_eco
+    write_verilog [file join $folder 7_eco.v]
+    foreach {corner rules} [list slow [flow_input RC_RULES_MAX] fast [flow_input RC_RULES_MIN]] {
+        define_process_corner -ext_model_index 0 $rules
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $folder 7_eco_$corner.spef]
+    }
+    read_stage_parasitics 7_eco
+}
+
+# ==============================================================================
+# Output without a round
+# ==============================================================================
+
+# The routed stage needed nothing, so its layout, wires and parasitics stand
+if {!$round} {
+    check_antennas -report_file [file join $reports eco_antennas.rpt]
+    write_stage 7_eco
+    write_verilog [file join $folder 7_eco.v]
+    foreach corner {slow fast} {
+        file copy -force [file join $folder 6_final_$corner.spef] [file join $folder 7_eco_$corner.spef]
+    }
+}

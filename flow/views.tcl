@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------------------
+# views.tcl : hand-off views of the finished block
+# ------------------------------------------------------------------------------
+
+# A session either writes the timing model and parasitics of one corner
+# (ss or ff), or the layout views (layout). A model made with both corners
+# loaded would take the slow delays into the fast view.
+set view [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+switch -- $view {
+    ss      { set timing_corners {slow} }
+    ff      { set timing_corners {fast} }
+    layout  { set timing_corners {slow} }
+    default { error "views: VIEW_CORNER is ss, ff or layout, not '$view'" }
+}
+set read_constraints 0
+source [file join [file dirname [info script]] load.tcl]
+
+set folder [flow_input VIEW_DIR]
+file mkdir $folder
+
+# ==============================================================================
+# Layout views
+# ==============================================================================
+
+if {$view eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers [file join $folder $design_top.lef]
+    write_verilog -remove_cells $filler_cells [file join $folder $design_top.v]
+
+    estimate_parasitics -placement
+    read_modes
+    foreach mode {func shift} {
+        write_sdc -mode $mode [file join $folder ${design_top}_$mode.sdc]
+    }
+
+# ==============================================================================
+# Timing model and parasitics of one corner
+# ==============================================================================
+
+} else {
+    set rules [flow_input [expr {$view eq "ss" ? "RC_RULES_MAX" : "RC_RULES_MIN"}]]
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    set spef [file join $folder ${design_top}_$view.spef]
+    write_spef $spef
+    read_spef $spef
+
+    set ::clock_tree_built 1
+    read_sdc [flow_input MODEL_SDC]
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${design_top}_$view -cell_name $design_top \
+        [file join $folder ${design_top}_$view.lib]
+}
