@@ -723,10 +723,23 @@ carrier c at store pointer p is in macro c div 2, row 128 (c mod 2) + p.
 16. Floorplan
 =============
 
-The outline is 1.6:1 with the long side east-west, at 58% starting
-utilization (cells, taps and macros over the core). With 3.23 mm2 of macros
-and about 2.3 mm2 of cells, the core is about 9.5 mm2, 3,900 um by 2,440 um.
-The outline is fixed at RTL freeze from the measured area.
+The core is 1.6:1 with the long side east-west, at 58% starting utilization
+(cells, taps and macros over the core). The outline was set from the
+measured area of the one-lane netlist after scan insertion, in which 13
+macros take 3.230 mm2, 120,857 cells take 1.296 mm2 and taps take about
+1% of the core. The table gives the outline.
+
+=====================  ==================  ==================
+Figure                 Die                 Core
+=====================  ==================  ==================
+Width (um)             3,588               3,568
+Height (um)            2,250               2,228
+Area (mm2)             8.073               7.948
+=====================  ==================  ==================
+
+Starting utilization on that core is 57.9% (cells 1.296, taps 0.074 and
+macros 3.230 mm2). The core's corner stands at (10.12, 10.88) um, on the
+placement grid.
 
 The eight symbol-buffer banks stand in two rows of four in the middle of the
 die, their read ports (dout1, top edge) facing a shared channel in which the

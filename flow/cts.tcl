@@ -77,15 +77,17 @@ proc sink_centroid {sinks} {
 # Clock muxes
 # ==============================================================================
 
-# Each clock mux stands on the core edge beside its clock pin. Placement
-# repair and the tree builder size the muxes as loads ask (the core mux came
-# out as mux2_2, at 0.7 ns), so they are set to the strongest size and kept.
+# Each clock mux stands on the core edge beside its clock pin, but for those
+# that the tree builder may move towards their sinks. Placement repair and
+# the tree builder size the muxes as loads ask (the core mux came out as
+# mux2_2, at 0.7 ns), so they are set to the strongest size and kept.
 set core [$block getCoreArea]
 foreach {port mux} $clock_muxes {
     set box  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set inst [$block findInst $mux]
     $inst swapMaster [$db findMaster $clock_mux_master]
     set_dont_touch [get_cells $mux]
+    if {$port in $clock_muxes_free} continue
     set inset [expr {round($clock_mux_inset * $dbu)}]
     if {[$box yMax] <= [$core yMin]} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -23,9 +23,10 @@ set dont_use_cells {
 # Floorplan
 # ==============================================================================
 
-# Outline (um): 1.6 to 1, long side east-west
-set die_width           3920.0
-set die_height          2450.0
+# Outline (um): a core of 1.6 to 1 at 58% starting utilization, long side
+# east-west
+set die_width           3588.0
+set die_height          2250.0
 set core_margin         10.0
 
 # Routing tracks: layer x_offset x_pitch y_offset y_pitch
@@ -47,7 +48,7 @@ set macro_top_offset    0.8
 
 # Symbol buffer: two rows of four banks around one read channel
 set bank_west_band      230.0
-set bank_south_band     250.0
+set bank_south_band     70.0
 set bank_channel        70.0
 set bank_read_channel   120.0
 
@@ -60,7 +61,7 @@ set small_channel       70.0
 set macro_keepout       10.0
 
 # Receive capture fence at the west pins, centred on the receive pins
-set rx_centre           1225.0
+set rx_centre           1125.0
 set rx_fence_width      150.0
 set rx_fence_height     800.0
 set rx_fence_units      {u_rx_capture u_rx_fifo u_rx_clk_mux u_rx_rst}
@@ -71,13 +72,13 @@ set pin_layer_vertical   met2
 set pin_length          2.0
 set rx_pin_pitch        8.0
 set llr_pin_pitch       10.0
-set llr_pin_centre      1215.0
+set llr_pin_centre      1125.0
 set axi_pin_pitch       6.0
-set axi_pin_centre      1000.0
+set axi_pin_centre      915.0
 set snr_pin_pitch       10.0
-set snr_pin_centre      3450.0
+set snr_pin_centre      3160.0
 set south_pin_pitch     20.0
-set clock_pin_centre    1960.0
+set clock_pin_centre    1794.0
 set scan_pin_pitch      40.0
 
 # Taps
@@ -128,6 +129,7 @@ set clock_muxes {
     cfg_clk  u_cfg_clk_mux.u_mux
     rx_fclk  u_rx_clk_mux.u_mux
 }
+set clock_muxes_free      {core_clk}
 set clock_mux_master      sky130_fd_sc_hd__mux2_8
 set clock_mux_inset       5.0
 set sram_gate_master      sky130_fd_sc_hd__sdlclkp_4

@@ -71,79 +71,73 @@ reason = "The kit's SRAM views limit address and mask slew to 0.04 ns, the end o
 
 # The chip feeds the block from a flip-chip bump array of 190.4 um pitch (seven
 # met5 strap pitches), VDD and VSS in alternate columns, each bump on the met5
-# strap of its net beneath it.
+# strap of its net nearest to its row. make power-sources writes the list from
+# the grid's DEF.
 [power]
+# power sources: begin (written by scripts/power_sources.py from the grid's DEF)
 sources.VDD = [
     ["met5", 95.2, 92.48], ["met5", 95.2, 282.88], ["met5", 95.2, 473.28], ["met5", 95.2, 663.68],
     ["met5", 95.2, 854.08], ["met5", 95.2, 1044.48], ["met5", 95.2, 1234.88], ["met5", 95.2, 1425.28],
     ["met5", 95.2, 1615.68], ["met5", 95.2, 1806.08], ["met5", 95.2, 1996.48], ["met5", 95.2, 2186.88],
-    ["met5", 95.2, 2377.28], ["met5", 476.0, 92.48], ["met5", 476.0, 282.88], ["met5", 476.0, 473.28],
-    ["met5", 476.0, 663.68], ["met5", 476.0, 854.08], ["met5", 476.0, 1044.48], ["met5", 476.0, 1234.88],
-    ["met5", 476.0, 1425.28], ["met5", 476.0, 1615.68], ["met5", 476.0, 1806.08], ["met5", 476.0, 1996.48],
-    ["met5", 476.0, 2186.88], ["met5", 476.0, 2377.28], ["met5", 856.8, 92.48], ["met5", 856.8, 282.88],
-    ["met5", 856.8, 473.28], ["met5", 856.8, 663.68], ["met5", 856.8, 854.08], ["met5", 856.8, 1044.48],
-    ["met5", 856.8, 1234.88], ["met5", 856.8, 1425.28], ["met5", 856.8, 1615.68], ["met5", 856.8, 1806.08],
-    ["met5", 856.8, 1996.48], ["met5", 856.8, 2186.88], ["met5", 856.8, 2377.28], ["met5", 1237.6, 92.48],
-    ["met5", 1237.6, 282.88], ["met5", 1237.6, 473.28], ["met5", 1237.6, 663.68], ["met5", 1237.6, 854.08],
-    ["met5", 1237.6, 1044.48], ["met5", 1237.6, 1234.88], ["met5", 1237.6, 1425.28], ["met5", 1237.6, 1615.68],
-    ["met5", 1237.6, 1806.08], ["met5", 1237.6, 1996.48], ["met5", 1237.6, 2186.88], ["met5", 1237.6, 2377.28],
+    ["met5", 476.0, 92.48], ["met5", 476.0, 282.88], ["met5", 476.0, 473.28], ["met5", 476.0, 663.68],
+    ["met5", 476.0, 854.08], ["met5", 476.0, 1044.48], ["met5", 476.0, 1234.88], ["met5", 476.0, 1425.28],
+    ["met5", 476.0, 1615.68], ["met5", 476.0, 1806.08], ["met5", 476.0, 1996.48], ["met5", 476.0, 2186.88],
+    ["met5", 856.8, 92.48], ["met5", 856.8, 282.88], ["met5", 856.8, 473.28], ["met5", 856.8, 663.68],
+    ["met5", 856.8, 854.08], ["met5", 856.8, 1044.48], ["met5", 856.8, 1234.88], ["met5", 856.8, 1425.28],
+    ["met5", 856.8, 1615.68], ["met5", 856.8, 1806.08], ["met5", 856.8, 1996.48], ["met5", 856.8, 2186.88],
+    ["met5", 1237.6, 92.48], ["met5", 1237.6, 282.88], ["met5", 1237.6, 473.28], ["met5", 1237.6, 663.68],
+    ["met5", 1237.6, 854.08], ["met5", 1237.6, 1044.48], ["met5", 1237.6, 1234.88], ["met5", 1237.6, 1425.28],
+    ["met5", 1237.6, 1615.68], ["met5", 1237.6, 1806.08], ["met5", 1237.6, 1996.48], ["met5", 1237.6, 2186.88],
     ["met5", 1618.4, 92.48], ["met5", 1618.4, 282.88], ["met5", 1618.4, 473.28], ["met5", 1618.4, 663.68],
     ["met5", 1618.4, 854.08], ["met5", 1618.4, 1044.48], ["met5", 1618.4, 1234.88], ["met5", 1618.4, 1425.28],
     ["met5", 1618.4, 1615.68], ["met5", 1618.4, 1806.08], ["met5", 1618.4, 1996.48], ["met5", 1618.4, 2186.88],
-    ["met5", 1618.4, 2377.28], ["met5", 1999.2, 92.48], ["met5", 1999.2, 282.88], ["met5", 1999.2, 473.28],
-    ["met5", 1999.2, 663.68], ["met5", 1999.2, 854.08], ["met5", 1999.2, 1044.48], ["met5", 1999.2, 1234.88],
-    ["met5", 1999.2, 1425.28], ["met5", 1999.2, 1615.68], ["met5", 1999.2, 1806.08], ["met5", 1999.2, 1996.48],
-    ["met5", 1999.2, 2186.88], ["met5", 1999.2, 2377.28], ["met5", 2380.0, 92.48], ["met5", 2380.0, 282.88],
-    ["met5", 2380.0, 473.28], ["met5", 2380.0, 663.68], ["met5", 2380.0, 854.08], ["met5", 2380.0, 1044.48],
-    ["met5", 2380.0, 1234.88], ["met5", 2380.0, 1425.28], ["met5", 2380.0, 1615.68], ["met5", 2380.0, 1806.08],
-    ["met5", 2380.0, 1996.48], ["met5", 2380.0, 2186.88], ["met5", 2380.0, 2377.28], ["met5", 2760.8, 92.48],
-    ["met5", 2760.8, 282.88], ["met5", 2760.8, 473.28], ["met5", 2760.8, 663.68], ["met5", 2760.8, 854.08],
-    ["met5", 2760.8, 1044.48], ["met5", 2760.8, 1234.88], ["met5", 2760.8, 1425.28], ["met5", 2760.8, 1615.68],
-    ["met5", 2760.8, 1806.08], ["met5", 2760.8, 1996.48], ["met5", 2760.8, 2186.88], ["met5", 2760.8, 2377.28],
+    ["met5", 1999.2, 92.48], ["met5", 1999.2, 282.88], ["met5", 1999.2, 473.28], ["met5", 1999.2, 663.68],
+    ["met5", 1999.2, 854.08], ["met5", 1999.2, 1044.48], ["met5", 1999.2, 1234.88], ["met5", 1999.2, 1425.28],
+    ["met5", 1999.2, 1615.68], ["met5", 1999.2, 1806.08], ["met5", 1999.2, 1996.48], ["met5", 1999.2, 2186.88],
+    ["met5", 2380.0, 92.48], ["met5", 2380.0, 282.88], ["met5", 2380.0, 473.28], ["met5", 2380.0, 663.68],
+    ["met5", 2380.0, 854.08], ["met5", 2380.0, 1044.48], ["met5", 2380.0, 1234.88], ["met5", 2380.0, 1425.28],
+    ["met5", 2380.0, 1615.68], ["met5", 2380.0, 1806.08], ["met5", 2380.0, 1996.48], ["met5", 2380.0, 2186.88],
+    ["met5", 2760.8, 92.48], ["met5", 2760.8, 282.88], ["met5", 2760.8, 473.28], ["met5", 2760.8, 663.68],
+    ["met5", 2760.8, 854.08], ["met5", 2760.8, 1044.48], ["met5", 2760.8, 1234.88], ["met5", 2760.8, 1425.28],
+    ["met5", 2760.8, 1615.68], ["met5", 2760.8, 1806.08], ["met5", 2760.8, 1996.48], ["met5", 2760.8, 2186.88],
     ["met5", 3141.6, 92.48], ["met5", 3141.6, 282.88], ["met5", 3141.6, 473.28], ["met5", 3141.6, 663.68],
     ["met5", 3141.6, 854.08], ["met5", 3141.6, 1044.48], ["met5", 3141.6, 1234.88], ["met5", 3141.6, 1425.28],
     ["met5", 3141.6, 1615.68], ["met5", 3141.6, 1806.08], ["met5", 3141.6, 1996.48], ["met5", 3141.6, 2186.88],
-    ["met5", 3141.6, 2377.28], ["met5", 3522.4, 92.48], ["met5", 3522.4, 282.88], ["met5", 3522.4, 473.28],
-    ["met5", 3522.4, 663.68], ["met5", 3522.4, 854.08], ["met5", 3522.4, 1044.48], ["met5", 3522.4, 1234.88],
-    ["met5", 3522.4, 1425.28], ["met5", 3522.4, 1615.68], ["met5", 3522.4, 1806.08], ["met5", 3522.4, 1996.48],
-    ["met5", 3522.4, 2186.88], ["met5", 3522.4, 2377.28]
+    ["met5", 3522.4, 92.48], ["met5", 3522.4, 282.88], ["met5", 3522.4, 473.28], ["met5", 3522.4, 663.68],
+    ["met5", 3522.4, 854.08], ["met5", 3522.4, 1044.48], ["met5", 3522.4, 1234.88], ["met5", 3522.4, 1425.28],
+    ["met5", 3522.4, 1615.68], ["met5", 3522.4, 1806.08], ["met5", 3522.4, 1996.48], ["met5", 3522.4, 2186.88]
 ]
 
 sources.VSS = [
-    ["met5", 285.6, 78.88], ["met5", 285.6, 269.28], ["met5", 285.6, 459.68], ["met5", 285.6, 650.08],
-    ["met5", 285.6, 840.48], ["met5", 285.6, 1030.88], ["met5", 285.6, 1221.28], ["met5", 285.6, 1411.68],
-    ["met5", 285.6, 1602.08], ["met5", 285.6, 1792.48], ["met5", 285.6, 1982.88], ["met5", 285.6, 2173.28],
-    ["met5", 285.6, 2363.68], ["met5", 666.4, 78.88], ["met5", 666.4, 269.28], ["met5", 666.4, 459.68],
-    ["met5", 666.4, 650.08], ["met5", 666.4, 840.48], ["met5", 666.4, 1030.88], ["met5", 666.4, 1221.28],
-    ["met5", 666.4, 1411.68], ["met5", 666.4, 1602.08], ["met5", 666.4, 1792.48], ["met5", 666.4, 1982.88],
-    ["met5", 666.4, 2173.28], ["met5", 666.4, 2363.68], ["met5", 1047.2, 78.88], ["met5", 1047.2, 269.28],
-    ["met5", 1047.2, 459.68], ["met5", 1047.2, 650.08], ["met5", 1047.2, 840.48], ["met5", 1047.2, 1030.88],
-    ["met5", 1047.2, 1221.28], ["met5", 1047.2, 1411.68], ["met5", 1047.2, 1602.08], ["met5", 1047.2, 1792.48],
-    ["met5", 1047.2, 1982.88], ["met5", 1047.2, 2173.28], ["met5", 1047.2, 2363.68], ["met5", 1428.0, 78.88],
-    ["met5", 1428.0, 269.28], ["met5", 1428.0, 459.68], ["met5", 1428.0, 650.08], ["met5", 1428.0, 840.48],
-    ["met5", 1428.0, 1030.88], ["met5", 1428.0, 1221.28], ["met5", 1428.0, 1411.68], ["met5", 1428.0, 1602.08],
-    ["met5", 1428.0, 1792.48], ["met5", 1428.0, 1982.88], ["met5", 1428.0, 2173.28], ["met5", 1428.0, 2363.68],
-    ["met5", 1808.8, 78.88], ["met5", 1808.8, 269.28], ["met5", 1808.8, 459.68], ["met5", 1808.8, 650.08],
-    ["met5", 1808.8, 840.48], ["met5", 1808.8, 1030.88], ["met5", 1808.8, 1221.28], ["met5", 1808.8, 1411.68],
-    ["met5", 1808.8, 1602.08], ["met5", 1808.8, 1792.48], ["met5", 1808.8, 1982.88], ["met5", 1808.8, 2173.28],
-    ["met5", 1808.8, 2363.68], ["met5", 2189.6, 78.88], ["met5", 2189.6, 269.28], ["met5", 2189.6, 459.68],
-    ["met5", 2189.6, 650.08], ["met5", 2189.6, 840.48], ["met5", 2189.6, 1030.88], ["met5", 2189.6, 1221.28],
-    ["met5", 2189.6, 1411.68], ["met5", 2189.6, 1602.08], ["met5", 2189.6, 1792.48], ["met5", 2189.6, 1982.88],
-    ["met5", 2189.6, 2173.28], ["met5", 2189.6, 2363.68], ["met5", 2570.4, 78.88], ["met5", 2570.4, 269.28],
-    ["met5", 2570.4, 459.68], ["met5", 2570.4, 650.08], ["met5", 2570.4, 840.48], ["met5", 2570.4, 1030.88],
-    ["met5", 2570.4, 1221.28], ["met5", 2570.4, 1411.68], ["met5", 2570.4, 1602.08], ["met5", 2570.4, 1792.48],
-    ["met5", 2570.4, 1982.88], ["met5", 2570.4, 2173.28], ["met5", 2570.4, 2363.68], ["met5", 2951.2, 78.88],
-    ["met5", 2951.2, 269.28], ["met5", 2951.2, 459.68], ["met5", 2951.2, 650.08], ["met5", 2951.2, 840.48],
-    ["met5", 2951.2, 1030.88], ["met5", 2951.2, 1221.28], ["met5", 2951.2, 1411.68], ["met5", 2951.2, 1602.08],
-    ["met5", 2951.2, 1792.48], ["met5", 2951.2, 1982.88], ["met5", 2951.2, 2173.28], ["met5", 2951.2, 2363.68],
-    ["met5", 3332.0, 78.88], ["met5", 3332.0, 269.28], ["met5", 3332.0, 459.68], ["met5", 3332.0, 650.08],
-    ["met5", 3332.0, 840.48], ["met5", 3332.0, 1030.88], ["met5", 3332.0, 1221.28], ["met5", 3332.0, 1411.68],
-    ["met5", 3332.0, 1602.08], ["met5", 3332.0, 1792.48], ["met5", 3332.0, 1982.88], ["met5", 3332.0, 2173.28],
-    ["met5", 3332.0, 2363.68], ["met5", 3712.8, 78.88], ["met5", 3712.8, 269.28], ["met5", 3712.8, 459.68],
-    ["met5", 3712.8, 650.08], ["met5", 3712.8, 840.48], ["met5", 3712.8, 1030.88], ["met5", 3712.8, 1221.28],
-    ["met5", 3712.8, 1411.68], ["met5", 3712.8, 1602.08], ["met5", 3712.8, 1792.48], ["met5", 3712.8, 1982.88],
-    ["met5", 3712.8, 2173.28], ["met5", 3712.8, 2363.68]
+    ["met5", 285.6, 106.08], ["met5", 285.6, 296.48], ["met5", 285.6, 486.88], ["met5", 285.6, 677.28],
+    ["met5", 285.6, 867.68], ["met5", 285.6, 1058.08], ["met5", 285.6, 1248.48], ["met5", 285.6, 1438.88],
+    ["met5", 285.6, 1629.28], ["met5", 285.6, 1819.68], ["met5", 285.6, 2010.08], ["met5", 285.6, 2200.48],
+    ["met5", 666.4, 106.08], ["met5", 666.4, 296.48], ["met5", 666.4, 486.88], ["met5", 666.4, 677.28],
+    ["met5", 666.4, 867.68], ["met5", 666.4, 1058.08], ["met5", 666.4, 1248.48], ["met5", 666.4, 1438.88],
+    ["met5", 666.4, 1629.28], ["met5", 666.4, 1819.68], ["met5", 666.4, 2010.08], ["met5", 666.4, 2200.48],
+    ["met5", 1047.2, 106.08], ["met5", 1047.2, 296.48], ["met5", 1047.2, 486.88], ["met5", 1047.2, 677.28],
+    ["met5", 1047.2, 867.68], ["met5", 1047.2, 1058.08], ["met5", 1047.2, 1248.48], ["met5", 1047.2, 1438.88],
+    ["met5", 1047.2, 1629.28], ["met5", 1047.2, 1819.68], ["met5", 1047.2, 2010.08], ["met5", 1047.2, 2200.48],
+    ["met5", 1428.0, 106.08], ["met5", 1428.0, 296.48], ["met5", 1428.0, 486.88], ["met5", 1428.0, 677.28],
+    ["met5", 1428.0, 867.68], ["met5", 1428.0, 1058.08], ["met5", 1428.0, 1248.48], ["met5", 1428.0, 1438.88],
+    ["met5", 1428.0, 1629.28], ["met5", 1428.0, 1819.68], ["met5", 1428.0, 2010.08], ["met5", 1428.0, 2200.48],
+    ["met5", 1808.8, 106.08], ["met5", 1808.8, 296.48], ["met5", 1808.8, 486.88], ["met5", 1808.8, 677.28],
+    ["met5", 1808.8, 867.68], ["met5", 1808.8, 1058.08], ["met5", 1808.8, 1248.48], ["met5", 1808.8, 1438.88],
+    ["met5", 1808.8, 1629.28], ["met5", 1808.8, 1819.68], ["met5", 1808.8, 2010.08], ["met5", 1808.8, 2200.48],
+    ["met5", 2189.6, 106.08], ["met5", 2189.6, 296.48], ["met5", 2189.6, 486.88], ["met5", 2189.6, 677.28],
+    ["met5", 2189.6, 867.68], ["met5", 2189.6, 1058.08], ["met5", 2189.6, 1248.48], ["met5", 2189.6, 1438.88],
+    ["met5", 2189.6, 1629.28], ["met5", 2189.6, 1819.68], ["met5", 2189.6, 2010.08], ["met5", 2189.6, 2200.48],
+    ["met5", 2570.4, 106.08], ["met5", 2570.4, 296.48], ["met5", 2570.4, 486.88], ["met5", 2570.4, 677.28],
+    ["met5", 2570.4, 867.68], ["met5", 2570.4, 1058.08], ["met5", 2570.4, 1248.48], ["met5", 2570.4, 1438.88],
+    ["met5", 2570.4, 1629.28], ["met5", 2570.4, 1819.68], ["met5", 2570.4, 2010.08], ["met5", 2570.4, 2200.48],
+    ["met5", 2951.2, 106.08], ["met5", 2951.2, 296.48], ["met5", 2951.2, 486.88], ["met5", 2951.2, 677.28],
+    ["met5", 2951.2, 867.68], ["met5", 2951.2, 1058.08], ["met5", 2951.2, 1248.48], ["met5", 2951.2, 1438.88],
+    ["met5", 2951.2, 1629.28], ["met5", 2951.2, 1819.68], ["met5", 2951.2, 2010.08], ["met5", 2951.2, 2200.48],
+    ["met5", 3332.0, 106.08], ["met5", 3332.0, 296.48], ["met5", 3332.0, 486.88], ["met5", 3332.0, 677.28],
+    ["met5", 3332.0, 867.68], ["met5", 3332.0, 1058.08], ["met5", 3332.0, 1248.48], ["met5", 3332.0, 1438.88],
+    ["met5", 3332.0, 1629.28], ["met5", 3332.0, 1819.68], ["met5", 3332.0, 2010.08], ["met5", 3332.0, 2200.48]
 ]
+# power sources: end
 
 # ----------------------------------------------------------------------------
 # Allowed structures
