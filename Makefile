@@ -14,7 +14,7 @@ KIT_DIR       := $(BUILD)/kit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan clean
+.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan power-sources clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -242,6 +242,10 @@ picture: $(FLOW_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/4_place.def IMAGE=$(BUILD)/layout.png SRAM_LEFS="$(SRAM_LEFS)" \
 	$(call view_script,scripts/picture.tcl,$(FLOW_DIR)/picture.log)
 
+# Feed points of the sign-off's drop analysis, on the grid's straps
+power-sources: $(FLOW_DIR)/2_pdn.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/2_pdn.def signoff/touba_demod.toml
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KIT_DIR) $(VIEW_DIR)
 
@@ -257,9 +261,11 @@ LIB_ss         := $(LIB_SLOW)
 LIB_ff         := $(LIB_FAST)
 export LIB_ss LIB_ff
 
-# The latest layout with a clock tree, with its parasitics once it is routed
-LAYOUT_DEF     ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def) $(FLOW_DIR)/5_cts.def)
-LAYOUT_SPEF    ?= $(if $(filter %6_final.def,$(LAYOUT_DEF)),$(FLOW_DIR)/6_final.spef)
+# The latest layout with a clock tree, with each corner's parasitics once it
+# is routed
+LAYOUT_DEF     ?= $(firstword $(wildcard $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/6_final.def) $(FLOW_DIR)/5_cts.def)
+LAYOUT_STAGE    = $(basename $(notdir $(LAYOUT_DEF)))
+LAYOUT_ROUTED   = $(filter-out 5_cts,$(LAYOUT_STAGE))
 
 # Each corner runs even when the one before it fails, and the corners are
 # joined into one report for hand-off.
@@ -269,8 +275,12 @@ define corner_report
 	@status=0; \
 	for corner in $(REPORT_CORNERS); do \
 	  report=$(REPORT_DIR)/$(1)_$$corner; \
+	  spef=; \
+	  if [ -n "$(LAYOUT_ROUTED)" ]; then \
+	    if [ $$corner = ss ]; then spef=$(FLOW_DIR)/$(LAYOUT_STAGE)_slow.spef; else spef=$(FLOW_DIR)/$(LAYOUT_STAGE)_fast.spef; fi; \
+	  fi; \
 	  rm -f $$report.txt; \
-	  CORNER=$$corner LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) REPORT=$$report.txt \
+	  CORNER=$$corner LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$$spef REPORT=$$report.txt \
 	  SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
 	  $(call layout_script,$(2),$$report.log) > /dev/null 2>&1 || status=1; \
 	  if [ -f $$report.txt ]; then cat $$report.txt; else tail -5 $$report.log; status=1; fi; \
@@ -293,7 +303,7 @@ gray-report: $(SRAM_LIBS) $(SRAM_LEFS)
 # ==============================================================================
 
 # The last stage of the layout that exists
-LAST_DEF       ?= $(lastword $(wildcard $(FLOW_DIR)/4_place.def $(FLOW_DIR)/5_cts.def $(FLOW_DIR)/6_final.def))
+LAST_DEF       ?= $(lastword $(wildcard $(FLOW_DIR)/4_place.def $(FLOW_DIR)/5_cts.def $(FLOW_DIR)/6_final.def $(FLOW_DIR)/7_eco.def))
 LAYOUT_NETLIST := $(BUILD)/netlist/$(notdir $(patsubst %/,%,$(dir $(LAST_DEF))))_$(basename $(notdir $(LAST_DEF))).v
 
 $(LAYOUT_NETLIST): $(LAST_DEF) | $(SRAM_LEFS)
@@ -352,3 +362,24 @@ equiv: $(LAYOUT_NETLIST) $(SRAM_LIBS)
 # ==============================================================================
 
 include ci.mk
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+.PHONY: signoff signoff-layout signoff-full
+
+SIGNOFF_STEPS := signoff-layout signoff-full clock-report lane-report gray-report reset-sim scan-sim \
+                 equiv check-floorplan route-check
+
+# Every step runs after a failure too. The reports and the netlist are held to
+# the ECO's layout, so that none of them falls back on an older stage when the
+# layout stops early.
+signoff:
+	LAYOUT_DEF=$(CI_LAYOUT_DEF) LAST_DEF=$(CI_LAYOUT_DEF) CI_STEPS="$(SIGNOFF_STEPS)" MAKE="$(MAKE)" scripts/ci.sh
+
+signoff-layout:
+	$(MAKE) --no-print-directory $(FLOW_DIR)/7_eco.gds
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)_full

@@ -217,3 +217,86 @@ equivalence check only on exit 0.
 * The shift-mode entry of the crossings and the static test controls are
   listed with reasons and not verified by the command. The Gray coding
   itself is left to the testbench.
+
+5. Route check
+==============
+
+The route check (``make route-check``, ``scripts/route_check.py``) judges the
+ECO stage, the last routed one, from its summary, limit, antenna and router
+reports, its DEF and log, and signoff/pending. Its items and the rule for
+pending rows are given in doc/ci.rst.
+
+It was first run on a bad set of inputs outside the repository, made from a
+small block (gcd, the open flow's example) placed and routed by the same
+programs in the same kit. The set held the following faults:
+
+* the router's checker run again, as the ECO's round 2, after three nand2_1
+  cells had been moved by two sites, which gave 52 markers
+* the limit report taken after a 0.2 ns slew, 5 fF load and fanout-of-3
+  limit had been set on the design
+* the antenna report of the routed DEF read with the kit's antenna ratios
+  cut from 400 and 75 to 2 and 1
+* a summary with a setup WNS of -0.120 ns and a hold WNS of -0.015 ns
+* two nets stripped of their wiring in the DEF, and a clkbufkapwr_1 added
+  whose KAPWR pin is on no supply net
+* a route-stage report with a line that the check does not know, and no
+  fast-corner parasitics
+* pending rows for hold at -0.010 ns, for fanout at 33 pins, for slew with
+  no figure, and for an item that the check does not have
+
+The check failed, as it must:
+
+::
+
+   setup           -0.120 ns       FAIL  (TNS -3.215 ns, 41 failing ends)
+   hold            -0.015 ns       FAIL: worse than the -0.01 of route-check-hold
+   slew                34 pins     FAIL: the row route-check-slew states no figure
+   fanout              29 pins     pending: 33 pins over the limit of 3, on nets that the ECO leaves alone
+   eco-drc             52 markers  FAIL  (ECO round 2)
+   unrouted             2 nets     FAIL  (of 369 nets, first _002_)
+   supply               1 pins     FAIL  (of 877 components, first clkbuf_keep_0/KAPWR)
+   FAIL the row route-check-wirelength names no item of this check
+   FAIL /tmp/route_bad/reports/route_drc.rpt:1: unparsed line 'total violations 3'
+   FAIL /tmp/route_bad/7_eco_fast.spef is missing or empty
+   ROUTE CHECK FAIL: 11 failed, 1 pending
+
+Run in the checkout before the ECO stage existed, it failed on each of the
+seven missing files. On the block's own ECO layout (``build/flow/7_eco.def``,
+no ECO round needed) it passed in 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bad set
+     - touba_demod, 7_eco
+   * - Setup WNS (ns)
+     - -0.120
+     - +0.021
+   * - Hold WNS (ns)
+     - -0.015
+     - +0.091
+   * - Slew, load and fanout violators
+     - 34, 97, 29
+     - 0, 0, 0
+   * - Antenna nets
+     - 262
+     - 0
+   * - Router markers, route and ECO
+     - unreadable, 52
+     - 0, 0
+   * - Unrouted nets
+     - 2 of 369
+     - 0 of 187,518
+   * - Supply pins on no supply net
+     - 1 of 877 components
+     - 0 of 535,108 components
+   * - Result
+     - FAIL, 11 failed, 1 pending
+     - PASS, 10 items
+
+Supply pins are judged as the DEF states them, where ``( * VPWR )`` connects
+that pin of every component. The check thus finds a supply pin that no supply
+net takes, as in the bad set. Whether each rail reaches its cells is left to
+the sign-off command's grid and LVS checks, which CI does not run. The
+equivalence of the ECO's netlist with the RTL was not run with these checks.

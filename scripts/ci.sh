@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh : run the continuous integration steps and count them
+# ci.sh : run make steps in turn and count them
 # ============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+if [ -z "${CI_STEPS:-}" ]; then
+  echo "no steps given in CI_STEPS"
+  exit 1
+fi
 
 passed=0
 failed=0
@@ -27,7 +32,7 @@ step() {
 }
 
 for target in ${CI_STEPS}; do
-  step "${target}" make --no-print-directory "${target}"
+  step "${target}" ${MAKE:-make} --no-print-directory "${target}"
 done
 
 echo
