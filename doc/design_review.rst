@@ -154,3 +154,12 @@ it. Bench runs are named by their ``+test`` plusarg (tb/README.rst).
        uncontended slots, and a contended slot's drain still starts within the
        133 cycles that its ring's spare allows.
      - workload
+   * - P5
+     - A coefficient write that the core accepts in the cycle before
+       core_rst_n falls can still reach the SRAM, while the host gets SLVERR.
+     - minor
+     - The specification now states that such a write ends with SLVERR and
+       leaves its word undefined, so the host rewrites the class after a core
+       reset. A write issued while the core is in reset is refused and
+       changes nothing.
+     - core_reset

@@ -629,7 +629,10 @@ core_rst_n  The whole core domain resets: bursts, rings, queued slots, LLRs
             discards symbols until the read side is live again (5.3).
             llr_valid and snr_valid are low in reset. AXI accesses to the
             SRAM windows in reset, and any that were waiting, end with
-            SLVERR; register accesses are served.
+            SLVERR; register accesses are served. A coefficient write that
+            was already on its way to the SRAM when the reset fell also ends
+            with SLVERR, and its word is undefined, so the host rewrites
+            the class after a core reset.
 cfg_rst_n   The AXI slave and the register file reset. An AXI transfer in
             progress is lost. The core keeps running on its shadows and
             loads nothing until the host writes a group again.

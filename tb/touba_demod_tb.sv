@@ -2083,11 +2083,16 @@ module touba_demod_tb;
 
   // A window read is under way as the core reset falls. In reset, window
   // accesses fail and registers are served. In the first cfg cycle after
-  // the core leaves reset, a window read succeeds.
+  // the core leaves reset, a window read succeeds. Word 300 (class 2, which
+  // no carrier selects) is written before the reset and must keep its value
+  // through the writes refused in reset.
+  localparam int KEPT_WORD = 300;
+
   task automatic run_core_reset();
     logic [31:0] value;
     int          classes [4];
     real         sixteenth;
+    write_expect(COEF_WINDOW + 14'(4 * KEPT_WORD), coef_words[KEPT_WORD], OKAY);
     start_traffic();
     wait_hold();
     void'(axi_push(AXI_READ, COEF_WINDOW + 14'(4 * 133), '0, 4'hF, 0, 1, OKAY, coef_words[133],
@@ -2098,7 +2103,7 @@ module touba_demod_tb;
     wait_core(6);
 
     read_expect(COEF_WINDOW + 14'(4 * 5), 0, 32'h0, SLVERR);
-    write_expect(COEF_WINDOW + 14'(4 * 300), 32'h1234_5678, SLVERR);
+    write_expect(COEF_WINDOW + 14'(4 * KEPT_WORD), 32'h1234_5678, SLVERR);
     read_expect(PILOT_WINDOW + 14'(4 * 2), 0, 32'h0, SLVERR);
     read_expect(STATUS, 32'h0000_0000, 32'h0000_1F2F);
     read_expect(SLOT_DROPS0, 0);
@@ -2111,6 +2116,13 @@ module touba_demod_tb;
     read_expect(MODULATION, 32'h0000_0001);
     axi_flush();
 
+    // The slave takes address and data of this write on the last cfg_clk
+    // edge before core_rst_n rises, and answers on the next one, while the
+    // core is still in reset.
+    write_expect(COEF_WINDOW + 14'(4 * KEPT_WORD), ~coef_words[KEPT_WORD], SLVERR);
+    do
+      @(posedge cfg_clk);
+    while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready));
     @(posedge core_clk);
     early_bound = $realtime + 14.0 * core_period;
     #(2.9);
@@ -2118,6 +2130,7 @@ module touba_demod_tb;
     @(posedge core_clk);
     #(1.0);
     read_expect(COEF_WINDOW + 14'(4 * 201), coef_words[201]);
+    read_expect(COEF_WINDOW + 14'(4 * KEPT_WORD), coef_words[KEPT_WORD]);
 
     wait (edges_since_core_rise >= 16);
     sixteenth   = core_edge_time;

@@ -1,0 +1,129 @@
+..
+   ==========================================================================
+   bench_survivors.rst : testbench answers to four surviving mutants
+   ==========================================================================
+
+============================================
+Testbench answers to four surviving mutants
+============================================
+
+1. Survivors
+============
+
+The sign-off command's mutant check on the RTL of commit 854260c met both
+bars and left the four survivors below. Each was read for the behaviour it
+changes at the ports and held against the specification and the interface
+document.
+
+====  ==========================  ========================================  ==============
+No.   Place                       Change                                    Outcome
+====  ==========================  ========================================  ==============
+11    rtl/core_config.sv:97       class strobe no longer edge-detected      left, no rule
+26    rtl/rx_capture.sv:23        rise capture register never reset         left, no rule
+100   rtl/coef_store.sv:109       coefficient request stage never reset     left, no rule
+108   rtl/axi_regs.sv:167         coefficient write not refused while       caught by
+                                  core_up is low                            core_reset
+====  ==========================  ========================================  ==============
+
+2. Write taken in reset (108)
+=============================
+
+The slave refuses a coefficient write while core_up is low. Without that
+term it raises the request instead, answers SLVERR one cfg_clk cycle later
+when it still sees core_up low, and leaves the request with the core for
+the two core_clk edges in between. If the core is out of reset at either
+edge, it carries out a write that the host is told has failed.
+
+The rule broken is that of specification section 12: window accesses in
+reset end with SLVERR and a core-side window access is refused. A refused
+coefficient write is not performed (section 11.2), and the Touba-DEMOD
+interface document (section 4.3) gives the same SLVERR. The first testbench
+run record (runs/bench_first.rst, section 2) counted this mutant among the
+boundary cases. A write whose address and data are taken while core_rst_n
+is still low lies inside the reset, so no boundary is involved.
+
+The core_reset run now writes coefficient word 300 (class 2, which no
+carrier selects) with its case-file value before the reset. In reset it
+writes the complement and waits at the port for the address and data
+handshake. core_rst_n then rises one core_clk period and 2.9 ns after that
+edge, so the handshake falls on the last cfg_clk edge before the rise and
+the slave answers on the next one, before the release. The write must end
+with SLVERR, and the word must read back unchanged after the reset. The
+window read in the first cfg_clk cycle after the release keeps its timing.
+
+3. Survivors left
+=================
+
+No rule of the specification separates the three mutants below from the
+design, so they stay survivors.
+
+* 11. The CLASS_SEL strobe lasts one cfg_clk cycle, that is two core_clk
+  cycles, and the mutant copies CLASS_SEL into the core shadow in both
+  instead of the first. The register file changes only on cfg_clk edges,
+  so both copies take the same value. The slave serves a second CLASS_SEL
+  write no sooner than three cfg_clk cycles after the first, so the strobes
+  never run together. No port can show the second copy.
+* 26. The rising-edge capture register goes on sampling while rx_rst_n
+  holds the receive domain in reset. The FIFO's write side takes no word
+  until its live flag rises four rx_fclk cycles after the release (section
+  5.3). The register has been loaded on every rising edge since the
+  release by then, so a word that can be written holds only symbols sampled
+  after it, and those sampled before the 7th rising edge are discarded
+  anyway.
+* 100. The coefficient store's request stage is not cleared by a core
+  reset, so a host write whose SRAM cycle comes on the first core_clk edge
+  after core_rst_n falls is still carried out. Section 12 gives a write cut
+  by a core reset SLVERR and does not say whether its word is written. A
+  scan of the cut point, made on a scratch copy of the core_reset run and
+  not kept, shows that the design itself writes the word with SLVERR when
+  the reset falls a little later. A check could separate the two only by
+  a cycle that the specification does not give.
+
+The scan counts core_clk edges from the cfg_clk edge on which the slave
+takes the cut write's address and data (edge 0). The reset falls 1.3 ns
+after the edge named.
+
+==========  ====================  ====================
+Edge        Design                Mutant 100
+==========  ====================  ====================
+0 to 3      SLVERR, unchanged     SLVERR, unchanged
+4           SLVERR, unchanged     SLVERR, written
+5 and 6     SLVERR, written       SLVERR, written
+7 to 12     OKAY, written         OKAY, written
+==========  ====================  ====================
+
+4. Results
+==========
+
+The design passes every run through the sign-off command
+(``signoff run signoff/touba_demod.toml -j 4 --only design,bench``)::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        17 of 17 items passed, 43 s
+
+The eleven runs take 6.3 s together, of which core_reset takes 0.46 s. Each
+mutant was applied to a scratch copy of the RTL and the bench built with
+Verilator from the file list of tb/files.f. The core_reset run prints, on
+the design and with mutant 108::
+
+    54430.515 ns core_rst_n released, first accepted rising edge at 54481.003 ns
+    BENCH PASS
+
+    54574.740 ns ERROR read 24b0: ef04edce, expected 10fb1231 (mask ffffffff)
+    BENCH FAIL core_reset: 1 errors, first: read 24b0: ef04edce, expected 10fb1231 (mask ffffffff)
+
+The core_reset outcomes are the same with the simulator's state started at
+all ones and at random (``+verilator+rand+reset+1`` and ``+2``).
+
+======  =================  ==================================
+No.     Before             After
+======  =================  ==================================
+11      survived           survived, all eleven runs pass
+26      survived           survived, all eleven runs pass
+100     survived           survived, all eleven runs pass
+108     survived           core_reset fails, ten runs pass
+======  =================  ==================================
+
+The full mutant check was not run again, so the new count against the bars
+is not yet seen. The mutants were applied by hand as the check describes
+them, not through the check's own mutated netlist.
