@@ -17,7 +17,16 @@ doc/interface.rst. The hand-off views are built by ``make views`` from the
 committed sources: GDS, LEF, Liberty at the slow and fast corners, the final
 netlist, SPEF at both corners, and the SDC of both modes.
 
-2. Clocks
+2. Outline
+==========
+
+The die is 3,588 um by 2,250 um (8.073 mm2), with its core 3,568 um by
+2,228 um and its pins on met2 (north and south) and met3 (east and west).
+Signals use met1 to met4 inside the block, and met5 carries only the
+supply straps, so the chip may route over the block on met5 only where it
+leaves those straps alone.
+
+3. Clocks
 =========
 
 The block needs the four clocks below at its south edge, except rx_fclk,
@@ -36,7 +45,7 @@ rx_fclk    20.0 ns     forwarded by the front end; routed from the package pin t
 scan_clk   40.0 ns     test controller, shift only
 =========  ==========  ===========================================================
 
-3. Resets and test
+4. Resets and test
 ==================
 
 core_rst_n, cfg_rst_n and rx_rst_n are asynchronous, active low, and
@@ -46,7 +55,7 @@ should last at least two cycles of its clock. test_mode and scan_en are low
 in functional operation. In shift, test_mode and scan_en are high, every
 reset is held high, and scan_clk clocks all 16 chains.
 
-4. Receive interface timing
+5. Receive interface timing
 ===========================
 
 At the block pins each symbol must be valid from 2.0 ns before to 2.0 ns
@@ -55,15 +64,18 @@ chip routing of the lanes and of rx_fclk must be matched so that this holds
 at the block pins; the block's own port-to-flip-flop budget is in section 17
 of the specification.
 
-5. Power
+6. Power
 ========
 
 The block's grid uses met4 and met5, with met5 for power only. The chip
-grid feeds it from met5 straps. The static IR drop limit of 3% per rail
+feeds it from a bump array of 190.4 um pitch, VDD and VSS in alternate
+columns, each bump landing on a met5 strap of its net. The feed points that
+the drop analysis takes are listed under [power] in the sign-off
+configuration. The static IR drop limit of 3% per rail
 applies to the block's own grid, so the chip's drop to the block's pins
 comes on top and must be budgeted at chip level.
 
-6. Memories
+7. Memories
 ===========
 
 The SRAM macros have a typical-corner view only. The block's timing at the

@@ -57,7 +57,7 @@ South     rx_rst_n           1      in   async     receive domain reset, active 
 South     test_mode          1      in   static    scan clocks and reset bypass
 South     scan_en            1      in   scan_clk  scan shift enable
 South     scan_in            16     in   scan_clk  chain inputs
-South     scan_out           16     out  scan_clk  chain outputs (low in functional RTL)
+South     scan_out           16     out  scan_clk  chain outputs, low while scan_en is low
 ========  =================  =====  ===  ========  ================================================
 
 2. Receive interface

@@ -127,24 +127,36 @@ puts "cts: $sram_gates SRAM clock gates at their pins"
 # rx_fclk taps
 # ==============================================================================
 
-# The capture flops hang on taps of their own right behind the mux, which
-# the tree builder leaves alone, so their insertion stays short. One tap for
-# each edge keeps the clock slew at the flops under 150 ps at the typical
-# corner, which one tap for all 56 flops did not.
+# The capture flops hang on a short tree of their own right behind the mux,
+# which the tree builder leaves alone, so their insertion stays short. The
+# flops of one edge spread along the fence, so each tap takes a few
+# neighbours in height order. One tap for each edge gave 222 ps of clock slew
+# at the typical corner, against a limit of 150 ps. The taps hang on one
+# trunk buffer, since the mux alone drove them and the FIFO's tree with a
+# 0.70 ns slew at the slow corner.
 set rx_mux_net [output_net [$block findInst u_rx_clk_mux.u_mux] X]
 set capture_sinks {}
 foreach iterm [net_sinks $rx_mux_net] {
     set inst [$iterm getInst]
     if {![string match "u_rx_capture.*" [$inst getName]]} continue
     set edge [expr {[$inst findITerm CLK_N] ne "NULL" ? "fall" : "rise"}]
-    dict lappend capture_sinks $edge $iterm
+    dict lappend capture_sinks $edge [list [lindex [centre $inst] 1] $iterm]
 }
-set capture_nets {}
+set all_sinks [lmap pair [concat {*}[dict values $capture_sinks]] {lindex $pair 1}]
+lassign [sink_centroid $all_sinks] x y
+set trunk_net [clock_buffer rx_capture_clock $x $y $rx_mux_net]
+set capture_nets [list $trunk_net]
 dict for {edge sinks} $capture_sinks {
-    lassign [sink_centroid $sinks] x y
-    set net [clock_buffer rx_capture_${edge}_clock $x $y $rx_mux_net]
-    move_sinks $sinks $net
-    lappend capture_nets $net
+    set sinks [lmap pair [lsort -integer -index 0 $sinks] {lindex $pair 1}]
+    set groups [expr {([llength $sinks] + $rx_tap_sinks - 1) / $rx_tap_sinks}]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        lassign [sink_centroid $members] x y
+        set net [clock_buffer rx_capture_${edge}_clock_$group $x $y $trunk_net]
+        move_sinks $members $net
+        lappend capture_nets $net
+    }
 }
 
 detailed_placement
@@ -160,10 +172,10 @@ clock_tree_synthesis -no_gate_clones \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 report_cts -out_file [file join $reports cts_trees.rpt]
 
-# The tree builder evens the capture taps with the FIFO by a chain ahead of
-# them. The chains are taken out so that the capture flops see the clock
-# early, and hold repair pads the capture-to-FIFO paths instead.
-foreach net $capture_nets {
+# The tree builder evens the capture trunk with the FIFO by a chain ahead of
+# it. The chain is taken out so that the capture flops see the clock early,
+# and hold repair pads the capture-to-FIFO paths instead.
+foreach net [list $trunk_net] {
     set tap_input [[$block findInst "[$net getName]_buffer"] findITerm A]
     set chain_net [$tap_input getNet]
     $tap_input disconnect
@@ -208,6 +220,33 @@ foreach delay $cfg_delays {
 set_dont_touch [get_cells u_cfg_clk_mux.u_mux]
 
 # ==============================================================================
+# Tree roots
+# ==============================================================================
+
+# The builder sets each tree's root inverter among the sinks and leaves the
+# mux, or the last cfg delay cell, to drive the whole wire to it from the
+# south edge (0.71 ns and 0.91 ns of slew at ss). The core root moves halfway
+# back along that wire, so that the two share it with no added stage. A delay
+# cell drives too weakly even for half the wire (0.62 ns), so the cfg root
+# stands beside it.
+foreach mux {u_core_clk_mux.u_mux u_cfg_clk_mux.u_mux} {
+    set driver [$block findInst $mux]
+    set root [[lindex [net_sinks [output_net $driver X]] 0] getInst]
+    while {[string match cfg_clock_delay* [$root getName]]} {
+        set driver $root
+        set root [[lindex [net_sinks [output_net $driver X]] 0] getInst]
+    }
+    set pull [expr {[string match cfg_clock_delay* [$driver getName]] ? 1.0 : 0.5}]
+    lassign [centre $driver] driver_x driver_y
+    lassign [centre $root] root_x root_y
+    $root setLocation [expr {round($root_x + $pull * ($driver_x - $root_x))}] \
+        [expr {round($root_y + $pull * ($driver_y - $root_y))}]
+    $root setPlacementStatus PLACED
+    puts "cts: [$root getName] moved [expr {round($pull * 100)}]% of the way to [$driver getName]"
+}
+detailed_placement
+
+# ==============================================================================
 # Receive lane delays
 # ==============================================================================
 
@@ -235,8 +274,18 @@ read_modes
 # ==============================================================================
 
 estimate_parasitics -placement
-repair_design -case_ports
+with_case_lifted {repair_design -case_ports}
 detailed_placement
+
+# The builder aims at its slew on its own wire estimate, which the kit's
+# extraction rules exceed on the longer tree nets
+for {set pass 1} {$pass <= $cts_slew_passes} {incr pass} {
+    estimate_parasitics -placement
+    lassign [repair_clock_slews] upsized split
+    puts "cts: slew pass $pass, $upsized clock drivers upsized, $split clock nets split"
+    detailed_placement
+    if {!$upsized && !$split} break
+}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
@@ -256,7 +305,7 @@ report_clock_latency -digits 3                                       > [file joi
 report_clock_skew -digits 3                                          > [file join $reports cts_skew.rpt]
 report_checks -path_delay max -group_path_count 5 -format end        > [file join $reports cts_setup_ends.rpt]
 report_checks -path_delay min -group_path_count 5 -format end        > [file join $reports cts_hold_ends.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.rpt]
+with_case_lifted {report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.rpt]}
 report_design_area                                                   > [file join $reports cts_area.rpt]
 
 write_stage 5_cts

@@ -12,6 +12,14 @@ file mkdir $reports
 
 read_modes
 read_stage_parasitics 6_final
+
+# Sign-off's extraction read slews up to 18% above this flow's on the same
+# layout (1.074 against 0.91 ns at ss), so the ECO repairs to a tighter
+# limit than the constraints' 0.5 ns
+foreach mode {shift func} {
+    set_mode $mode
+    set_max_transition $eco_max_transition [current_design]
+}
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # Master, place and nets of every cell but fill, so that the nets whose pins
@@ -33,8 +41,10 @@ proc cell_states {} {
 }
 
 proc electrical_violations {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    with_case_lifted {
+        with_output_to_variable text {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators
+        }
     }
     return [regexp -all {\(VIOLATED\)} $text]
 }
@@ -70,7 +80,9 @@ while 1 {
 
     global_route -start_incremental
     if {$electrical} {
-        repair_design -case_ports
+        with_case_lifted {repair_design -case_ports}
+        lassign [repair_clock_slews] upsized split
+        puts "eco: round $round, $upsized clock drivers upsized, $split clock nets split"
     }
     if {$setup < 0} {
         repair_timing -setup -setup_margin $eco_setup_margin

@@ -84,6 +84,41 @@ proc read_modes {} {
     set_propagated_clock [all_clocks]
     set_mode func
     set_propagated_clock [all_clocks]
+    set ::modes_read 1
+}
+
+# ==============================================================================
+# Limits on held nets
+# ==============================================================================
+
+# Case analysis holds the test inputs still in both modes, and the resets in
+# shift, so their nets keep whatever slew placement left them. Sign-off
+# judges slew and load on those nets too. Limit repairs and their reports
+# therefore run with the case values lifted, which are set again after.
+proc with_case_lifted {body} {
+    global case_values
+    set modes [expr {[info exists ::modes_read] ? [dict keys $case_values] : {func}}]
+    foreach mode $modes {
+        if {[info exists ::modes_read]} {
+            set_mode $mode
+        }
+        foreach {port value} [dict get $case_values $mode] {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    set status [catch {uplevel 1 $body} result options]
+    foreach mode $modes {
+        if {[info exists ::modes_read]} {
+            set_mode $mode
+        }
+        foreach {port value} [dict get $case_values $mode] {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
+    if {[info exists ::modes_read]} {
+        set_mode func
+    }
+    return -options $options $result
 }
 
 # Parasitics of a routed stage, extracted at each corner, for the scenes of
@@ -109,6 +144,71 @@ proc router_markers {report} {
     }
     close $handle
     return $count
+}
+
+# Limit repair leaves the clock trees alone. A tree net over its slew limit
+# gets the next larger inverter of the tree's list as its driver, and once
+# that is the largest, a twin of the driver beside it takes the half of the
+# sinks that lies furthest from it.
+proc repair_clock_slews {} {
+    global cts_buffers
+    set block [ord::get_db_block]
+    with_case_lifted {
+        with_output_to_variable text {
+            report_check_types -max_slew -violators
+        }
+    }
+    set upsized 0
+    set split 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[info exists done([$net getName])]} continue
+        set done([$net getName]) 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver_inst [$driver getInst]
+            set master [$driver_inst getMaster]
+            set index [lsearch -exact $cts_buffers [$master getName]]
+            if {$index < 0} continue
+            if {$index < [llength $cts_buffers] - 1} {
+                $driver_inst swapMaster [[ord::get_db] findMaster [lindex $cts_buffers [expr {$index + 1}]]]
+                incr upsized
+                continue
+            }
+            set sinks [lmap sink [$net getITerms] {expr {[$sink isOutputSignal] ? [continue] : $sink}}]
+            if {[llength $sinks] < 2} continue
+            set driver_x [[$driver_inst getBBox] xMin]
+            set driver_y [[$driver_inst getBBox] yMin]
+            set ranked [lsort -integer -index 0 [lmap sink $sinks {
+                set box [[$sink getInst] getBBox]
+                list [expr {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y)}] $sink
+            }]]
+            set far [lmap pair [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $pair 1}]
+            while {[$block findInst [set twin_name clock_twin_[incr ::clock_twins]]] ne "NULL"} {}
+            set twin [odb::dbInst_create $block $master $twin_name]
+            foreach input [$driver_inst getITerms] {
+                if {![$input isOutputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+                }
+            }
+            set twin_net [odb::dbNet_create $block ${twin_name}_net]
+            $twin_net setSigType CLOCK
+            [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+            foreach sink $far {
+                $sink disconnect
+                $sink connect $twin_net
+            }
+            lassign [$driver_inst getLocation] x y
+            $twin setLocation $x $y
+            $twin setPlacementStatus PLACED
+            incr split
+        }
+    }
+    return [list $upsized $split]
 }
 
 # ==============================================================================

@@ -58,7 +58,7 @@ set_max_fanout $place_max_fanout [current_design]
 buffer_ports
 
 estimate_parasitics -placement
-repair_design -case_ports
+with_case_lifted {repair_design -case_ports}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
@@ -73,7 +73,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end        > [file join $reports place_setup_ends.rpt]
 report_checks -path_delay max -path_group core_clk -digits 3         > [file join $reports place_core_clk.rpt]
 report_checks -path_delay min -group_path_count 5 -format end        > [file join $reports place_hold_ends.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
+with_case_lifted {report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]}
 report_design_area                                                   > [file join $reports place_area.rpt]
 
 # Worst and total negative slack of each clock

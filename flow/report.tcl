@@ -22,7 +22,7 @@ report_checks -path_delay min -group_path_count 5 -format end        > [file joi
 report_checks -path_delay max -group_path_count 3 -digits 3 -fields {cap slew fanout} \
                                                                       > [file join $reports ${stage}_setup_paths.rpt]
 report_checks -path_delay min -group_path_count 3 -digits 3          > [file join $reports ${stage}_hold_paths.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports ${stage}_electrical.rpt]
+with_case_lifted {report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports ${stage}_electrical.rpt]}
 report_clock_latency -digits 3                                       > [file join $reports ${stage}_latency.rpt]
 report_design_area                                                   > [file join $reports ${stage}_area.rpt]
 

@@ -268,6 +268,25 @@ proc scan::drive_port {port net} {
     odb::dbInst_destroy $inst
 }
 
+# Each scan output is the chain's last bit gated by scan_en, so that it
+# stays low in functional operation, as the RTL ties it
+proc scan::output_gate {net chain last} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    if {$enable eq "NULL"} {
+        error "scan: scan_en drives no net"
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate_master] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    set box [$last getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    return $gated
+}
+
 proc scan::stitch {chains lockup_master} {
     set block [ord::get_db_block]
     set lockups 0
@@ -299,7 +318,7 @@ proc scan::stitch {chains lockup_master} {
             set net [output_net $inst]
             set previous $record
         }
-        drive_port $scan_out $net
+        drive_port $scan_out [output_gate $net $chain [lindex $piece end 0]]
         lappend report [list $chain [llength $piece] $chain_lockups \
             [[lindex $piece 0 0] getName] [[lindex $piece end 0] getName]]
         incr chain

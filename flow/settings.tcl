@@ -10,8 +10,15 @@ set design_top          touba_demod
 set place_site          unithd
 set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
 set lockup_master       sky130_fd_sc_hd__dlxtn_1
+set scan_out_gate_master sky130_fd_sc_hd__and2_2
 set symbol_bank_master  sky130_sram_2kbyte_1rw1r_32x512_8
 set small_sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Ports that the constraints hold by case analysis in each mode
+set case_values {
+    func  {test_mode 0 scan_en 0}
+    shift {test_mode 1 scan_en 1 core_rst_n 1 cfg_rst_n 1 rx_rst_n 1}
+}
 
 # Cells that repair and placement may not use
 set dont_use_cells {
@@ -141,9 +148,11 @@ set cts_max_skew          0.6
 set cts_max_slew          0.45
 set cts_cluster_size      24
 set cts_cluster_diameter  60.0
+set cts_slew_passes       3
 
 # Receive capture tap and lane delays
 set cts_tap_buffer        sky130_fd_sc_hd__clkbuf_16
+set rx_tap_sinks          8
 set rx_lane_ports         {rx_i* rx_q* rx_valid rx_start rx_tag*}
 set rx_lane_delay_cell    sky130_fd_sc_hd__clkdlybuf4s50_1
 
@@ -190,6 +199,7 @@ set filler_cells {
 # ==============================================================================
 
 set eco_rounds           3
+set eco_max_transition   0.42
 set eco_setup_margin     0.05
 set eco_hold_margin      0.02
 

@@ -16,10 +16,12 @@ def setting(name):
     return value
 
 
+# Paths are made absolute, since the DEF reader looks for a relative LEF
+# beside the DEF and, missing it, places an empty stand-in with a warning only
 def readable(path):
     if not os.path.isfile(path):
         sys.exit(f"stream_gds: {path} cannot be read")
-    return path
+    return os.path.abspath(path)
 
 
 # Metal layers whose block pins are also drawn as wire (datatype 16 to 20),

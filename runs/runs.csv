@@ -10,3 +10,9 @@ route_first_layout,route,1,-0.914,-290.142,0.100,7390,0,4954630,121470
 route_first_layout_eco,eco,1,-0.300,-54.130,0.101,,0,4961797,121470
 route_rule_estimates,route,1,0.048,0.000,0.108,9765,0,4985446,121470
 route_rule_estimates_eco,eco,1,0.113,0.000,0.108,,0,4985703,121470
+outline_58pct_band250,groute,1,0.048,0.000,,32908,,,120870
+outline_58pct,route,1,0.021,0.000,0.091,0,0,4966925,120870
+clock_mux_free,eco,1,0.113,0.000,0.092,0,0,4995271,120870
+case_lifted,eco,1,0.030,0.000,0.098,0,0,,120870
+rx_taps,eco,1,0.054,0.000,0.098,0,0,,120870
+rx_trunk,eco,1,0.067,0.000,0.078,0,0,,120870

@@ -144,6 +144,11 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "Every register and window word is 32 bits and word-aligned, so the two low bits of an AXI4-Lite byte address are ignored, as the interface document's address map gives. Byte lanes are chosen by s_axi_wstrb."
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches between clock domains on a scan chain, inserted when the chains are stitched. Each is transparent while the clock of the flop before it is low, so the next domain takes the bit half a scan period later."
@@ -205,4 +210,4 @@ reason = "In shift every clock root is scan_clk through its clock mux, and the c
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched after global placement. The RTL ties scan_out low and leaves scan_in unread, and scan_en low gives the functional mode."
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement. The RTL ties scan_out low and leaves scan_in unread. Each stitched scan_out is the chain's last bit gated by scan_en, so with scan_en low, the functional mode, the outputs stay low as in the RTL."
