@@ -251,14 +251,16 @@ detailed_placement
 # ==============================================================================
 
 # A lane's data reaches its capture flops straight from the pin, well ahead
-# of the clock through the mux and the tap. One delay cell on each lane
-# brings the data less the clock into the window at both corners. The cells
+# of the clock through the mux, the trunk and the tap. Delay cells on each lane
+# bring the data less the clock into the window at both corners. The cells
 # are kept out of repair, which would remove them.
 foreach port [get_ports $rx_lane_ports] {
-    set net [get_nets -of_objects $port]
-    set cell [insert_buffer -buffer_cell $rx_lane_delay_cell -net $net \
-        -buffer_name rx_lane_delay -net_name rx_lane_delayed]
-    set_dont_touch $cell
+    foreach delay_cell $rx_lane_delay_cells {
+        set net [get_nets -of_objects $port]
+        set cell [insert_buffer -buffer_cell $delay_cell -net $net \
+            -buffer_name rx_lane_delay -net_name rx_lane_delayed]
+        set_dont_touch $cell
+    }
 }
 
 

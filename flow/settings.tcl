@@ -154,7 +154,9 @@ set cts_slew_passes       3
 set cts_tap_buffer        sky130_fd_sc_hd__clkbuf_16
 set rx_tap_sinks          8
 set rx_lane_ports         {rx_i* rx_q* rx_valid rx_start rx_tag*}
-set rx_lane_delay_cell    sky130_fd_sc_hd__clkdlybuf4s50_1
+# Two delay cells on each lane (0.88 and 0.40 ns at ss), since the capture
+# trunk made the clock 0.5 ns later than one cell's data delay allowed for
+set rx_lane_delay_cells   {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlymetal6s4s_1}
 
 # Delay cells at the cfg_clk root: the long cell where the gap exceeds
 # cfg_long_delay, else the short one

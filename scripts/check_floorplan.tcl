@@ -237,8 +237,9 @@ foreach net [$block getNets] {
 # ==============================================================================
 
 # Next chain element behind a net: a scan input, a lockup latch, or the port
+# behind its scan_en gate
 proc chain_next {net} {
-    global lockup_master
+    global lockup_master scan_out_gate_master
     set seen {}
     set queue [list $net]
     while {[llength $queue]} {
@@ -261,7 +262,8 @@ proc chain_next {net} {
             if {$master eq $lockup_master && $pin eq "D"} {
                 return [list lockup $inst]
             }
-            if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master]} {
+            if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master] ||
+                ($master eq $scan_out_gate_master && $pin eq "A")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
