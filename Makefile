@@ -14,7 +14,7 @@ KIT_DIR       := $(BUILD)/kit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan power-sources clean
+.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan power-sources layout-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -192,6 +192,11 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb scripts/picture.tcl
 
 $(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb flow/stream_gds.py
 	$(call stream,7_eco)
+
+# The committed picture of the last routed layout, cut to a small palette
+layout-picture: $(FLOW_DIR)/7_eco.odb scripts/picture.tcl
+	$(call routed_picture,7_eco)
+	convert $(FLOW_DIR)/7_eco.png -resize 720x -colors 48 -strip PNG8:runs/layout.png
 
 # ==============================================================================
 # Hand-off views
