@@ -155,7 +155,39 @@ clkdlybuf4s50_1 at its pin. On the tree of the first placement the offset
 (data less clock) was then -0.825 to -0.188 ns at ss and -0.370 to -0.052 ns
 at ff, inside the window of -1.0 to +0.7 ns.
 
-6. Open
+6. On the 58% outline
+=====================
+
+The figures below are the clock report's, at ss on extracted wires of the
+ECO stage, for the layouts of the 58% outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - core_clk insertion (ns)
+     - core_clk skew (ns)
+   * - ``outline_58pct``
+     - mux set at its clock pin
+     - 4.306
+     - 0.444
+   * - ``clock_mux_free``
+     - mux left where placement put it
+     - 4.206
+     - 0.460
+   * - ``lane_delays``
+     - roots moved towards their drivers, tree nets repaired for slew at the
+       tree stage and in the ECO
+     - 4.939
+     - 0.625
+
+The last layout's tree came out one to three
+stages deeper than the earlier ones, with short stages of 0.08 to 0.19 ns
+that the builder adds to even its branches, and its latest sinks stand behind
+the coefficient store's clock gates. Its skew then passed the 0.6 ns limit.
+
+7. Open
 =======
 
 No structure tried here reaches the core_clk insertion limit of 4.0 ns with
