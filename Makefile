@@ -183,7 +183,7 @@ define routed_picture
 	> /dev/null 2>&1 || { tail -5 $(FLOW_DIR)/$(1)_picture.log; exit 1; }
 endef
 
-gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png $(FLOW_DIR)/7_eco.gds
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
 	$(call stream,6_final)

@@ -3,9 +3,9 @@
    bench_first.rst : first testbench and mutant runs on the full RTL
    ==========================================================================
 
-==============================================
+===============================================
 First testbench and mutant runs on the full RTL
-==============================================
+===============================================
 
 1. Testbench
 ============

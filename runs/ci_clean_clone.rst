@@ -1,0 +1,45 @@
+==================================
+CI from a clean clone, full size
+==================================
+
+1. Run
+======
+
+``.ci/run`` ran in a fresh clone of commit 2a094c7 with an empty HOME and
+only PATH, PDK_ROOT, PDK and FLOW_HOME set, at four threads and a low
+priority beside a full sign-off run (run ``ci_clean_clone``). Every step
+passed in 36 minutes:
+
+::
+
+   === ci-bench: PASS (506 s)
+   === ci-flow: PASS (1145 s)
+   === check-floorplan: PASS (36 s)
+   === ci-early: PASS (430 s)
+   === route-check: PASS (20 s)
+   === ci-equiv: PASS (58 s)
+   6 passed, 0 failed
+
+2. Results
+==========
+
+The flow rebuilt synthesis and every layout stage from the committed files.
+The route check of the clean build gave the same figures as the eight-thread
+build of run ``lane_delays``:
+
+::
+
+   setup            0.094 ns       pass  (TNS 0.000 ns, 0 failing ends)
+   hold             0.019 ns       pass
+   route-drc            0 markers  pass  (route stage)
+   eco-drc              0 markers  pass  (ECO round 2)
+   unrouted             0 nets     pass  (of 187026 nets)
+
+The bench step ran lock, design, bench, coverage and mutants. The early
+sign-off judged the placed DEF's constraints and taps in both modes.
+
+3. Not run
+==========
+
+CI does not run the full sign-off command, the clock, lane and Gray-pointer
+reports, or the reset and scan simulations, which ``make signoff`` runs.
