@@ -16,5 +16,6 @@ clock_mux_free,eco,1,0.113,0.000,0.092,0,0,4995271,120870
 case_lifted,eco,1,0.030,0.000,0.098,0,0,,120870
 rx_taps,eco,1,0.054,0.000,0.098,0,0,,120870
 rx_trunk,eco,1,0.067,0.000,0.078,0,0,,120870
+scan_out_gated,eco,1,0.032,0.000,0.028,0,0,4975032,120870
 ci_clean_clone,eco,1,0.094,0.000,0.019,0,0,,120870
 lane_delays,eco,1,0.094,0.000,0.019,0,0,4988460,120870
