@@ -744,9 +744,12 @@ Starting utilization on that core is 57.9% (cells 1.296, taps 0.074 and
 macros 3.230 mm2). The core's corner stands at (10.12, 10.88) um, on the
 placement grid.
 
-The eight symbol-buffer banks stand in two rows of four in the middle of the
-die, their read ports (dout1, top edge) facing a shared channel in which the
-read data is registered and multiplexed. The bottom row stands as drawn (R0)
+The eight symbol-buffer banks stand in two rows of four near the south edge,
+with a channel of 70 um below the bottom row, their read ports (dout1, top
+edge) facing a shared channel in which the read data is registered and
+multiplexed. A wider band of logic south of the banks filled with cells that
+reached the rest over the banks, and global routing failed there
+(runs/outline_58pct.rst). The bottom row stands as drawn (R0)
 and the top row is mirrored (MX). Write data and the high read address bits
 use the outer channels. The five small macros stand in a row near the north
 edge, flipped so that their read ports face the interpolator, with a channel
