@@ -187,6 +187,15 @@ stages deeper than the earlier ones, with short stages of 0.08 to 0.19 ns
 that the builder adds to even its branches, and its latest sinks stand behind
 the coefficient store's clock gates. Its skew then passed the 0.6 ns limit.
 
+A tree with clusters of 40 sinks within 100 um was then built on the
+placement of ``lane_delays`` and taken through routing and the ECO (run
+``clusters_40``, not committed as a layout). The builder's own figure fell
+from 4.34 to 4.54 ns to 3.61 to 3.92 ns, with the largest slew at a register
+rising from 229 to 429 ps. On extracted wires most port registers arrived
+0.9 to 1.3 ns earlier than on ``lane_delays``, but the coefficient store's
+host data registers arrived at 5.834 ns, so the skew was 3.121 ns at ss and
+1.055 ns at ff. The setting was not taken.
+
 7. Open
 =======
 
