@@ -72,4 +72,8 @@ The static drop at the workload's 305 mW was 3.6 mV on VDD (0.20%) and
 ===============
 
 The kit's DRC deck was still running on this layout when the records were
-written.
+written. The command runs the deck with two threads, and it had reached the
+li rules (line 529 of 912) after about 90 minutes. A second run of the DRC
+check alone, started later with twelve cores, ran the deck with the same two
+threads and was stopped. The router's own checker found no violation on this
+layout (route-check).
