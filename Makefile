@@ -154,8 +154,12 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(call layout,6_final,flow/route.tcl,$(FLOW_DIR)/5_cts.odb)
 	$(call stage_report,6_final)
 
+# CLOCK_BALANCE=1 lets the ECO even the core_clk tree (flow/clock_balance.tcl)
+CLOCK_BALANCE ?= 0
+export CLOCK_BALANCE
+
 $(FLOW_DIR)/7_eco.sum: FORCE | $(FLOW_DIR)/6_final.odb
-	$(call stamp,$@,$(FLOW_DIR)/6_final.odb $(STAGE_COMMON) flow/eco.tcl flow/report.tcl)
+	$(call stamp,$@,$(FLOW_DIR)/6_final.odb $(STAGE_COMMON) flow/eco.tcl flow/clock_balance.tcl flow/report.tcl,CLOCK_BALANCE=$(CLOCK_BALANCE))
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sum
 	$(call layout,7_eco,flow/eco.tcl,$(FLOW_DIR)/6_final.odb)
 	$(call stage_report,7_eco)

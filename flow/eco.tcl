@@ -22,6 +22,23 @@ foreach mode {shift func} {
 }
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# With CLOCK_BALANCE set, a round after the repairs evens the branches of
+# the core_clk tree (clock_balance.tcl), since the repairs' clock twins are
+# what lengthens some of them, and up to clock_balance_rounds rounds follow
+# it to repair what the new arrivals change. Its aim for the skew leaves
+# room under the 0.6 ns of the clock report. A resized cell may not raise
+# the slew at its loads or at its input over clock_balance_slew: a net
+# routed again after the search read 0.44 ns where the search had seen
+# 0.35 ns, and the slew repair's twin then undid the balance.
+set clock_balance [expr {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne "" && $::env(CLOCK_BALANCE)}]
+set clock_balance_skew   0.45
+set clock_balance_rounds 3
+set clock_balance_slew   0.30
+set balance_round        -1
+if {$clock_balance} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # Master, place and nets of every cell but fill, so that the nets whose pins
 # change or move can be found after an edit
 proc cell_states {} {
@@ -46,7 +63,11 @@ proc electrical_violations {} {
             report_check_types -max_slew -max_capacitance -max_fanout -violators
         }
     }
-    return [regexp -all {\(VIOLATED\)} $text]
+    set violators [regexp -all -inline -line {^.*\(VIOLATED\).*$} $text]
+    foreach line [lrange $violators 0 9] {
+        puts "eco: limit violation: [string trim $line]"
+    }
+    return [llength $violators]
 }
 
 # ==============================================================================
@@ -67,7 +88,12 @@ while 1 {
     set electrical [electrical_violations]
     puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations" \
         $round $setup $hold $electrical $markers]
-    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers) || $round == $eco_rounds} break
+    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers) || $round == $eco_rounds} {
+        if {!$clock_balance} break
+        set clock_balance 0
+        set balance_round [expr {$round + 1}]
+        set eco_rounds [expr {$balance_round + $clock_balance_rounds}]
+    }
     incr round
 
     # Fill and decap make room for the repairs and go in again afterwards
@@ -79,7 +105,9 @@ while 1 {
     set before [cell_states]
 
     global_route -start_incremental
-    if {$electrical} {
+    if {$round == $balance_round} {
+        balance_clock_tree $clock_balance_skew $clock_balance_slew
+    } elseif {$electrical} {
         with_case_lifted {repair_design -case_ports}
         lassign [repair_clock_slews] upsized split
         puts "eco: round $round, $upsized clock drivers upsized, $split clock nets split"

@@ -20,3 +20,4 @@ scan_out_gated,eco,1,0.032,0.000,0.028,0,0,4975032,120870
 ci_clean_clone,eco,1,0.094,0.000,0.019,0,0,,120870
 lane_delays,eco,1,0.094,0.000,0.019,0,0,4988460,120870
 clusters_40,eco,1,0.076,0.000,0.085,0,0,,120870
+clock_balance,eco,1,0.185,0.000,0.089,0,0,4989143,120870
