@@ -10,11 +10,16 @@ patience = 3
 # rising edges aligned, and paths between the two are timed as synchronous
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# The layout's folder; another build of the flow is judged with
+# -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 # The ECO's database is the last routed one
 [files]
 synth = "build/synth/touba_demod.v"
-def   = "build/flow/7_eco.def"
-gds   = "build/flow/7_eco.gds"
+def   = "$flow/7_eco.def"
+gds   = "$flow/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
