@@ -154,8 +154,9 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(call layout,6_final,flow/route.tcl,$(FLOW_DIR)/5_cts.odb)
 	$(call stage_report,6_final)
 
-# CLOCK_BALANCE=1 lets the ECO even the core_clk tree (flow/clock_balance.tcl)
-CLOCK_BALANCE ?= 0
+# The ECO evens the core_clk tree (flow/clock_balance.tcl); CLOCK_BALANCE=0
+# leaves it as the repairs made it
+CLOCK_BALANCE ?= 1
 export CLOCK_BALANCE
 
 $(FLOW_DIR)/7_eco.sum: FORCE | $(FLOW_DIR)/6_final.odb

@@ -39,6 +39,25 @@ if {$clock_balance} {
     source [file join [file dirname [info script]] clock_balance.tcl]
 }
 
+# The kit's and2_0 draws its nitride poly cut so that cells beside it break
+# the rule npc.2 (82 markers, all at and2_0 cells, in run
+# signoff_third_full). and2_1 has the same outline, pins and function, so it
+# takes the place of every and2_0 in the first round, and the repairs may not
+# use and2_0.
+set npc_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+foreach {from to} $npc_swaps {
+    set_dont_use [get_lib_cells */$from]
+}
+proc npc_swap_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::npc_swaps [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Master, place and nets of every cell but fill, so that the nets whose pins
 # change or move can be found after an edit
 proc cell_states {} {
@@ -86,9 +105,10 @@ while 1 {
     set setup      [sta::worst_slack -max]
     set hold       [sta::worst_slack -min]
     set electrical [electrical_violations]
-    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations" \
-        $round $setup $hold $electrical $markers]
-    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers) || $round == $eco_rounds} {
+    set swaps      [npc_swap_count]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations, %d cells to swap" \
+        $round $setup $hold $electrical $markers $swaps]
+    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers && !$swaps) || $round == $eco_rounds} {
         if {!$clock_balance} break
         set clock_balance 0
         set balance_round [expr {$round + 1}]
@@ -105,6 +125,12 @@ while 1 {
     set before [cell_states]
 
     global_route -start_incremental
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $npc_swaps $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $npc_swaps $master]]
+        }
+    }
     if {$round == $balance_round} {
         balance_clock_tree $clock_balance_skew $clock_balance_slew
     } elseif {$electrical} {
