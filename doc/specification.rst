@@ -766,6 +766,9 @@ The core_clk tree is balanced across flip-flops and SRAM clock pins, with an
 insertion delay of at most 4.0 ns and a skew of at most 0.6 ns at the slow
 corner. cfg_clk is balanced against core_clk. The registers on each
 interface's port paths stay within 0.25 ns of their mean arrival.
+After routing, the ECO evens the core_clk tree on the extracted wires by
+resizing its inverters and clock gates, towards the latest sinks and away
+from the earliest ones, and routes the resized cells again.
 
 The rx_fclk tree is a short local tree at the west edge, with a skew at the
 capture flip-flops of at most 0.5 ns. Each lane's data delay from its pin to
@@ -779,6 +782,10 @@ The block has full scan in 16 chains balanced within 5%, stitched by location
 after global placement. Falling-edge flip-flops stand at the head of their
 chains, a lockup latch separates clock domains on a chain, and no chain ends
 on a synchronizer's first stage. scan_en has a buffer tree.
+
+The layout uses no sky130_fd_sc_hd__and2_0: the kit draws its nitride
+poly cut so that abutting cells break the rule npc.2. The ECO puts
+sky130_fd_sc_hd__and2_1, of the same outline and pins, in its place.
 
 18. Power grid
 ==============

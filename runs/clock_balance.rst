@@ -91,3 +91,22 @@ command, so the flow keeps ``CLOCK_BALANCE=0`` by default and the block's
 sign-off stands on the layout of ``lane_delays``. The insertion stays over
 its limit: the tree from the mux at the south edge still runs 12 to 13
 inverter stages to the far sinks.
+
+4. In the default flow
+======================
+
+From commit 4f60e44 the round runs by default, in the same ECO that swaps
+the and2_0 cells for and2_1 against the DRC rule npc.2
+(runs/signoff_third_full.rst). Run ``npc_swap`` (``make eco`` at eight
+threads from the same routed stage) swapped 433 cells in its first round,
+converged after three repair rounds, a balance round of nine changes and
+three more rounds, and ended at +0.082 ns setup and +0.085 ns hold in the
+flow's timer with no limit or router violation. The clock report then read
+at ss a core_clk insertion of 4.665 ns, a skew of 0.476 ns (0.217 ns at ff)
+and the port registers within 0.062 ns (east), 0.101 ns (snr) and 0.036 ns
+(axi) of their means.
+
+Before the swap was added, the ECO of commit 7c259c4 with
+``CLOCK_BALANCE=0`` rebuilt the layout of ``lane_delays`` byte for byte
+(netlist, DEF and slow-corner parasitics) at eight threads, so the round
+changes nothing when it is left out.
