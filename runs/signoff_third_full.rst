@@ -69,7 +69,8 @@ checker cannot see the rule, since it reads no front-end layer.
 
 Next fix: and2_1 has the same outline, pins and function, so the ECO stage
 swaps every and2_0 for it in its first round and keeps and2_0 out of the
-repairs (flow/eco.tcl). The layout needs a new full run.
+repairs (flow/eco.tcl). The full run on that layout found no DRC marker
+(run ``signoff_fourth_full``, runs/signoff_fourth_full.rst).
 
 3. Figures
 ==========
