@@ -43,3 +43,25 @@ sign-off judged the placed DEF's constraints and taps in both modes.
 
 CI does not run the full sign-off command, the clock, lane and Gray-pointer
 reports, or the reset and scan simulations, which ``make signoff`` runs.
+
+3. Again at commit 9ca9721
+==========================
+
+``.ci/run`` ran again in a fresh clone of commit 9ca9721, with the and2_0
+swap and the clock balance round in the ECO, with an empty HOME and only
+PATH, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set, at eight threads and
+alone (run ``ci_clean_clone_2``). Every step passed in 22 minutes:
+
+::
+
+   === ci-bench: PASS (266 s)
+   === ci-flow: PASS (768 s)
+   === check-floorplan: PASS (21 s)
+   === ci-early: PASS (217 s)
+   === route-check: PASS (11 s)
+   === ci-equiv: PASS (33 s)
+   6 passed, 0 failed
+
+Its ECO ended at round 6 with +0.082 ns setup and +0.085 ns hold, and its
+7_eco.def is byte for byte the one of run ``npc_swap``, which the sign-off
+run ``signoff_fourth_full`` passed.
