@@ -108,3 +108,9 @@ min    = 50.0
 [[goal]]
 figure = "bench_pilot_to_llr_cycles"
 max    = 27
+
+# Outline fixed at RTL freeze: 58% starting utilization (cells, taps and
+# macros over the core) at 1.6:1, from the placed scan netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 8073000
