@@ -75,6 +75,42 @@ one lane. With
 one lane the block demaps at most 52 Msym/s, and the interface is then
 limited to two carriers and 50 Msym/s in total.
 
+The plan sized the block at about 88,000 cells with two lanes (plan column
+of runs/place_first_rtl.rst). The planned size is now the synthesized count
+of the frozen RTL (commit 6e3e0f4) at ``NUM_LANES`` = 1, 120,870 cells,
+which is the netlist of the signed layout (``make synth``,
+build/synth/unit_cells.txt). The total counts 120,857 standard cells and the
+13 SRAM macros, and it includes the registers that synthesis keeps by name
+for the sign-off comparison with the RTL. The counts by unit are given below
+beside the plan.
+
+=================================  ==================  ===========  ========
+Unit                               Plan                Synthesized  Flops
+=================================  ==================  ===========  ========
+rx_capture                         1,000               56           56
+rx_fifo                            1,000               1,624        590
+slot_framer                        1,000               1,371        302
+pilot_estimator                    6,000               10,660       2,241
+wiener_interp                      12,000              33,296       6,477
+symbol_buffer (8 macros)           2,500               2,185        559
+eq_lane                            27,000 each         51,535       4,420
+llr_output                         1,500               3,626        1,073
+snr_reporter                       3,000               2,708        525
+axi_regs                           5,000               4,605        1,235
+core_config                        (in axi_regs)       6,889        2,525
+pilot and coef stores (5 macros)   none                953          456
+top, resets and clock muxes        500                 1,362        10
+Total                              88,000 (2 lanes)    120,870      20,469
+=================================  ==================  ===========  ========
+
+The plan was short in three places. The interpolator holds 6,477 flops for
+its anchor ring, window and queue and came to 2.8 times its share. One
+lane, with its metric cross products and minimum search, is 91% over the
+27,000 planned for each lane, so two lanes no longer fit the budget. The
+core configuration (the core-clock shadows of the host settings, the point
+energies and the host's window accesses), which the plan counted inside the
+5,000 of the register slave, takes 6,889 cells of its own.
+
 3. Clocks, modes and resets
 ===========================
 
