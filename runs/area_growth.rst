@@ -161,11 +161,15 @@ Other classes                                 +0.0050   1%
 The placement stage made nearly all of it. The same script on the stages in
 between gives 1.6678 mm2 after placement (4_place.def, 174,756 cells),
 1.6721 after the clock trees, 1.6841 routed and 1.6857 after the ECO. The
-placement log shows the setup repair starting from 7,088 failing endpoints:
+placement log (build/flow/4_place.log) shows the setup repair starting from
+7,088 failing endpoints, the worst of them 4.053 ns late:
 
 ::
 
-   0 |  0 |     0 |     0 | 0 |   0 |  +0.0% | -4.053 | -7261.2 | 7088 | u_core_config.cfg_load$_DFF_PP0_/D
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |    TNS     |  Viol
+             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            | Endpts
+           0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.053 |    -7261.2 |   7088
+       final |   18758 |  138055 |    42739 |      0 |  1709 |    +4.4% |    0.245 |        0.0 |      0
    [INFO RSZ-0059] Removed 18758 buffers.
    [INFO RSZ-0040] Inserted 42739 buffers.
    [INFO RSZ-0051] Resized 138055 instances: 108892 up, 0 up match, 29163 down, 0 VT
