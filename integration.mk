@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# integration.mk : figures for chip integration from the signed layout
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-offset pin-table
+
+INTEGRATION_DIR := $(BUILD)/integration
+
+# Commit of the sources that built the layout, which the pin table names
+LAYOUT_COMMIT   ?= 4f60e44
+
+# ==============================================================================
+# Clock offset
+# ==============================================================================
+
+# Both corners of a routed layout, each with the parasitics extracted beside
+# its DEF. A missing SPEF fails the corner rather than falling back on
+# estimated wires. Each corner runs even when the one before it fails.
+clock-offset: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(INTEGRATION_DIR)
+	@status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  report=$(INTEGRATION_DIR)/clock_offset_$$corner; \
+	  if [ $$corner = ss ]; then suffix=slow; else suffix=fast; fi; \
+	  spef=$(dir $(LAYOUT_DEF))$(LAYOUT_STAGE)_$$suffix.spef; \
+	  rm -f $$report.txt; \
+	  CORNER=$$corner LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$$spef REPORT=$$report.txt \
+	  SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	  $(call layout_script,scripts/clock_offset.tcl,$$report.log) > /dev/null 2>&1 || status=1; \
+	  if [ -f $$report.txt ]; then cat $$report.txt; else tail -5 $$report.log; status=1; fi; \
+	done; \
+	rm -f $(INTEGRATION_DIR)/clock_offset.txt; \
+	for corner in $(REPORT_CORNERS); do \
+	  report=$(INTEGRATION_DIR)/clock_offset_$$corner.txt; \
+	  if [ -f $$report ]; then cat $$report >> $(INTEGRATION_DIR)/clock_offset.txt; fi; \
+	done; \
+	exit $$status
+
+# ==============================================================================
+# Pin table
+# ==============================================================================
+
+# The committed table of the signed layout's pins
+pin-table:
+	python3 scripts/pin_table.py $(LAYOUT_DEF) doc/pins.csv --commit $(LAYOUT_COMMIT)
