@@ -10,74 +10,628 @@ Touba-DEMOD integration notes
 1. Block
 ========
 
-``touba_demod`` is one flat hardened block with 13 SRAM macros of the kit,
-built with one equalizer lane (NUM_LANES = 1, section 2 of the
-specification). Its ports, registers and ordering rules are in
-doc/interface.rst. The hand-off views are built by ``make views`` from the
-committed sources: GDS, LEF, Liberty at the slow and fast corners, the final
-netlist, SPEF at both corners, and the SDC of both modes.
+``touba_demod`` is one flat hardened block in sky130hd with 13 SRAM macros
+of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
+registers and ordering rules are in the interface document, and its
+function in the specification. The layout figures below come from the ECO
+layout of commit 4f60e44 (build/flow/7_eco.def), on which the sign-off
+command passed in full in run ``signoff_fourth_full``, and the table
+gives the make target or run behind each kind of figure.
 
-2. Outline
-==========
+===========================  ==============================================
+Figures                      Made by
+===========================  ==============================================
+pin table (doc/pins.csv)     ``make pin-table`` (scripts/pin_table.py)
+clock offset, port timing    ``make clock-offset`` (scripts/clock_offset.tcl),
+at the pins                  reports in build/integration
+clock insertion              ``make clock-report``
+receive lane timing          ``make lane-report``
+timing model, abstract       ``make views``
+slack, power, static drop    sign-off run ``signoff_fourth_full``
+===========================  ==============================================
 
-The die is 3,588 um by 2,250 um (8.073 mm2), with its core 3,568 um by
-2,228 um and its pins on met2 (north and south) and met3 (east and west).
-Signals use met1 to met4 inside the block, and met5 carries only the
-supply straps, so the chip may route over the block on met5 only where it
-leaves those straps alone.
+The hand-off views are built by ``make views`` from the same layout. They
+are the GDS, the abstract LEF, Liberty timing models at the slow (ss) and
+fast (ff) corners, the final netlist, SPEF at both corners, and the SDC of
+the functional (func) and scan shift (shift) modes.
 
-3. Clocks
+2. Outline and layers
+=====================
+
+2.1 Outline
+-----------
+
+The outline below is read from the DEF's DIEAREA and rows, and it matches
+the specification, section 16.
+
+=====================  ======================  ======================
+Figure                 Die                     Core (rows)
+=====================  ======================  ======================
+Width (um)             3,588.00                3,567.76
+Height (um)            2,250.00                2,227.68
+Area (mm2)             8.073                   7.948
+Lower left (um)        (0, 0)                  (10.12, 10.88)
+Upper right (um)       (3,588.00, 2,250.00)    (3,577.88, 2,238.56)
+=====================  ======================  ======================
+
+The rows stand 10.12 um inside the west and east edges, 10.88 um inside the
+south edge and 11.44 um inside the north edge. No shape of the block lies
+outside the outline, so the block asks for no halo of its own.
+
+2.2 Layers
+----------
+
+The layers are used as listed below, as read from the layout's DEF and the
+wire lengths of run ``signoff_fourth_full``. Signal routing stops at met4,
+and met5 carries only the VDD and VSS straps.
+
+=======  ==========================================================  ============
+Layer    Use in the block                                            Signal wire
+=======  ==========================================================  ============
+li1      inside the cells, and the vias down to cell pins only       0
+met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,688 mm
+met2     signal routing, north and south pins                        2,224 mm
+met3     signal routing, clock trees, east and west pins             2,084 mm
+met4     signal routing, clock trees, vertical supply straps         1,001 mm
+         (1.6 um wide, 27.14 um pitch), SRAM supply pins
+met5     VDD and VSS straps and pins only (section 8.1)              0
+=======  ==========================================================  ============
+
+2.3 Blockages
+-------------
+
+The abstract LEF (build/views/touba_demod.lef) covers the whole outline
+with obstructions on nwell, pwell, li1 and met1 to met5. The chip may
+therefore route over the block on no layer, met5 included. It reaches the
+signal pins from outside the outline on the pin's own layer, and the
+supply only through the met5 pins at the feed points of section 8.2. The
+block's internal keep-outs (10 um around every macro, the macro channels
+and the receive fence of the specification, section 16) lie under these
+obstructions and need nothing from the chip.
+
+Every signal pin carries its antenna figures in the LEF, so the chip's
+router can check the nets that end at the block. The exceptions are
+s_axi_awaddr[1:0] and s_axi_araddr[1:0], which connect to nothing inside
+because every access is word-aligned. In the GDS each pin shape is drawn on
+both the pin and the drawing datatype of its layer, so that the chip's
+wires end on metal that the rule decks see.
+
+3. Pins
+=======
+
+3.1 Pins by side
+----------------
+
+The 234 signal pins stand on the four edges as summarized below. Each pin
+is a rectangle at the edge, 2.0 um deep into the block, 0.28 um wide on
+met2 and 0.30 um wide on met3. Positions are pin centres along the edge.
+The per-pin table, with every pin's side, layer, centre and size, is
+doc/pins.csv, which ``make pin-table`` writes from the layout's DEF.
+
+======  =====  ===  ===  =====  ========================  ===============================
+Side    Pins   In   Out  Layer  Span along the edge (um)  Groups
+======  =====  ===  ===  =====  ========================  ===============================
+North   130    70   60   met2   x 588.11 to 3,255.19      AXI4-Lite, 110 pins at x 588.11
+                                                          to 1,242.23 (6 um pitch), and
+                                                          SNR report, 20 pins at x
+                                                          3,065.21 to 3,255.19 (10 um
+                                                          pitch)
+East    35     1    34   met3   y 955.06 to 1,295.06      LLR stream (10 um pitch)
+South   40     24   16   met2   x 92.23 to 3,495.77       clocks, resets and test, 8 pins
+                                                          (20 um pitch), and one scan_in
+                                                          and scan_out pair under each
+                                                          sixteenth of the width
+West    29     29   0    met3   y 1,012.86 to 1,237.26    receive lanes (8 um pitch), with
+                                                          rx_fclk in the middle at
+                                                          y 1,125.06
+======  =====  ===  ===  =====  ========================  ===============================
+
+3.2 Clock, reset and test pins
+------------------------------
+
+The eight control pins of the south edge stand as below (met2, y from 0 to
+2.0 um). core_clk and cfg_clk are 20.24 um apart, which helps the chip
+match their routes (section 4.2).
+
+===========  ==========  ==================================================
+Pin          x (um)      Function
+===========  ==========  ==================================================
+rx_rst_n     1,723.85    receive domain reset, active low
+cfg_rst_n    1,744.09    cfg domain reset, active low
+cfg_clk      1,763.87    52 MHz, rising edges aligned with core_clk
+core_clk     1,784.11    104 MHz
+scan_clk     1,803.89    25 MHz, scan shift only
+core_rst_n   1,824.13    core domain reset, active low
+test_mode    1,843.91    static, low in functional operation
+scan_en      1,864.15    scan shift enable
+===========  ==========  ==================================================
+
+4. Clocks
 =========
 
-The block needs the four clocks below at its south edge, except rx_fclk,
-which enters on the west edge among the receive lanes.
+4.1 Clocks at the pins
+----------------------
 
-=========  ==========  ===========================================================
-Clock      Period      Integration rule
-=========  ==========  ===========================================================
-core_clk   9.615 ns    chip PLL; the block's tree starts at its pin
-cfg_clk    19.23 ns    from the chip clock generator, rising edges aligned with
-                       core_clk at the block pins; paths between the two are
-                       timed, so the chip must deliver them with a skew that the
-                       block's 0.3 ns setup uncertainty covers
-rx_fclk    20.0 ns     forwarded by the front end; routed from the package pin to
-                       the west edge as a clock, matched to the 28 lanes
-scan_clk   40.0 ns     test controller, shift only
-=========  ==========  ===========================================================
+The block takes the four clocks below. The uncertainties are those of the
+constraints (constraints/touba_demod_func.sdc and
+constraints/touba_demod_shift.sdc) and stay reserved for the clocks' own
+jitter. The offsets and windows that the chip may use are given in
+sections 4.2 and 4.3.
 
-4. Resets and test
-==================
+=========  =========  =============  =====================================================
+Clock      Period     Uncertainty,   Requirement at the block pins
+                      setup / hold
+=========  =========  =============  =====================================================
+core_clk   9.615 ns   0.3 / 0.05 ns  chip PLL, rising edge used
+cfg_clk    19.23 ns   0.4 / 0.05 ns  rising edges aligned with every other core_clk
+                                     rising edge, within the offset of section 4.2
+rx_fclk    20.0 ns    0.3 / 0.05 ns  forwarded by the front end, both edges used, routed
+                                     with the 28 lanes to meet the window of section 4.3
+scan_clk   40.0 ns    0.3 / 0.05 ns  scan shift only (section 7)
+=========  =========  =============  =====================================================
 
-core_rst_n, cfg_rst_n and rx_rst_n are asynchronous, active low, and
-synchronized inside the block. They may be asserted in any order; the effect
-of each alone is given in section 12 of the specification. A reset pulse
-should last at least two cycles of its clock. test_mode and scan_en are low
-in functional operation. In shift, test_mode and scan_en are high, every
-reset is held high, and scan_clk clocks all 16 chains.
+4.2 Offset between core_clk and cfg_clk
+---------------------------------------
 
-5. Receive interface timing
-===========================
+Paths between core_clk and cfg_clk are timed as synchronous, and the block
+delays cfg_clk's tree so that its mean arrival at the slow corner matches
+core_clk's (flow/cts.tcl). The chip must deliver the two rising edges
+aligned at the block pins, and any offset between them uses up slack of the
+crossing paths. A cfg_clk edge that comes later than core_clk's costs setup
+slack from cfg_clk to core_clk and hold slack from core_clk to cfg_clk. An
+earlier one costs hold slack from cfg_clk to core_clk and setup slack from
+core_clk to cfg_clk.
 
-At the block pins each symbol must be valid from 2.0 ns before to 2.0 ns
-after the rx_fclk edge that samples it, for both edges. The package and
-chip routing of the lanes and of rx_fclk must be matched so that this holds
-at the block pins; the block's own port-to-flip-flop budget is in section 17
-of the specification.
+``make clock-offset`` on the layout of commit 4f60e44 measures the worst
+register-to-register path in each direction at ss and ff, on the layout's
+own extracted parasitics. The table also gives the worst crossing path in
+the timing tables of run ``signoff_fourth_full``, which extracts its own
+parasitics. Both include the uncertainties of section 4.1.
 
-6. Power
+=====================  ======  =============  ===========  =============  ===========
+Path                   Check   ss,            ss,          ff,            ff,
+                               clock-offset   sign-off     clock-offset   sign-off
+=====================  ======  =============  ===========  =============  ===========
+cfg_clk to core_clk    setup   0.454          0.692        6.485          6.569
+cfg_clk to core_clk    hold    1.200          1.053        0.295          0.224
+core_clk to cfg_clk    setup   2.603          2.515        7.144          7.068
+core_clk to cfg_clk    hold    1.466          1.564        0.367          0.441
+=====================  ======  =============  ===========  =============  ===========
+
+The worst paths run from the register file into the core's host read data
+and shadow registers (u_axi_regs.reg_class to u_core_config.host_rdata,
+u_axi_regs.reg_points to u_core_config.sh_point) and from the core's read
+data back to the AXI read data register (u_core_config.host_rdata to
+u_axi_regs.s_axi_rdata). None passes through an SRAM. Taking the smaller
+figure of the two timers in each case, the allowed offset is as follows.
+
+=============================================  ========  ========  ========
+Offset of the cfg_clk edge against core_clk's  ss        ff        Both
+=============================================  ========  ========  ========
+cfg_clk later, at most                         0.454 ns  0.367 ns  0.367 ns
+cfg_clk earlier, at most                       1.053 ns  0.224 ns  0.224 ns
+=============================================  ========  ========  ========
+
+The chip must therefore hold the cfg_clk rising edge at its pin between
+0.224 ns before and 0.367 ns after the core_clk rising edge at its pin, at
+both corners. Both bounds are hold checks at ff, so they are met most
+easily by deriving the two clocks from one source and routing them as a
+matched pair to the adjacent pins of section 3.2.
+
+4.3 Receive window
+------------------
+
+The front end launches a symbol on every rx_fclk edge, and the symbol is
+valid at the block pins from 2.0 ns before to 2.0 ns after the next edge,
+which samples it (the specification, section 4). The block needs less than
+that window. ``make lane-report`` on the layout of commit 4f60e44 gives the
+worst lane slack against that 2.0 ns window, so the window that the block
+needs at its pins is 2.0 ns less the slack on each side.
+
+======  ==========================  ==========================  ================  ================
+Corner  Worst setup slack           Worst hold slack            Valid before the  Valid after the
+                                                                edge, needed      edge, needed
+======  ==========================  ==========================  ================  ================
+ss      1.168 ns (rx_i[5], falling  1.287 ns (rx_i[2], falling  0.832 ns          0.713 ns
+        edge capture)               edge capture)
+ff      1.602 ns (rx_i[5], falling  1.719 ns (rx_i[2], falling  0.398 ns          0.281 ns
+        edge capture)               edge capture)
+======  ==========================  ==========================  ================  ================
+
+Between the package pins and the block pins, the chip may therefore shift
+any lane against rx_fclk by at most 1.168 ns later or 1.287 ns earlier, on
+either edge, out of the 2.0 ns window that the front end guarantees. The
+data delay inside the block less the clock's insertion lies between
+-0.806 and -0.198 ns at ss and between -0.286 and -0.042 ns at ff, within
+the -1.0 to +0.7 ns of the specification, section 17. rx_fclk is
+asynchronous to the other clocks, so its phase against them does not
+matter.
+
+4.4 Clock insertion
+-------------------
+
+The block's reports count clock arrival from an ideal edge at the source,
+through the driving cell that the constraints put on every input
+(sky130_fd_sc_hd__buf_4). ``make clock-offset`` measures that cell's delay
+to the pin as 0.139 to 0.155 ns at ss and 0.060 to 0.067 ns at ff. The
+insertion figures are below, with the late latency of the earliest and the
+latest sink from ``make clock-report`` and the mean arrival at the
+registers, midway between early and late, from run ``signoff_fourth_full``.
+
+=========  ======  ======================================  ==============
+Clock      Corner  Late latency, earliest to latest sink   Mean arrival
+=========  ======  ======================================  ==============
+core_clk   ss      4.189 to 4.665 ns (18,683 flops and 26  4.477 ns
+                   SRAM clock pins)
+core_clk   ff      1.539 to 1.757 ns                       1.701 ns
+cfg_clk    ss                                              4.491 ns
+cfg_clk    ff                                              1.703 ns
+rx_fclk    ss      2.128 to 2.169 ns (56 capture flops)    2.055 ns
+rx_fclk    ff      0.758 to 0.781 ns                       0.759 ns
+scan_clk   ss                                              4.601 ns (shift)
+scan_clk   ff                                              1.735 ns (shift)
+=========  ======  ======================================  ==============
+
+The chip's tree sees each of the core_clk and cfg_clk pins as one sink
+whose own insertion is the mean arrival less the driving cell, 4.33 ns at
+ss and 1.64 ns at ff for both clocks. The port budgets of section 5 count
+from that mean, so the chip's registers that exchange data with the block
+should be clocked at it. The specification, section 17, limits core_clk's
+insertion at ss to 4.0 ns, and the block exceeds it at 4.665 ns (an open
+item in signoff/pending). The chip's tree must therefore reach the block's
+pin 0.665 ns earlier than a block within that limit would need.
+
+4.5 Timing model against the block's timing
+-------------------------------------------
+
+The chip's timer reads the Liberty models of ``make views``
+(build/views/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
+arcs (min_clock_tree_path and max_clock_tree_path), read at the pin
+transition that the constraints' driving cell gives (core_clk 0.198 ns at
+ss and 0.090 ns at ff, rx_fclk 0.299 and 0.130 ns), compare with the
+block's own reports as follows.
+
+=========  ======  =====================  =====================  ===============
+Clock      Corner  Model, earliest and    Block, earliest and    Block less
+                   latest (ns)            latest (ns)            model (ns)
+=========  ======  =====================  =====================  ===============
+core_clk   ss      3.844, 4.297           4.189, 4.665           +0.345, +0.368
+core_clk   ff      1.403, 1.611           1.539, 1.757           +0.136, +0.146
+rx_fclk    ss      1.607, 1.887           2.128, 2.169           +0.521, +0.282
+rx_fclk    ff      0.576, 0.688           0.758, 0.781           +0.182, +0.093
+=========  ======  =====================  =====================  ===============
+
+The model gives the nominal delay from the pin, and the block's reports add
+the driving cell and the 5% late derate of the constraints. For core_clk
+this accounts for the whole difference, since 4.297 x 1.05 + 0.154 = 4.666
+ns at ss and 1.611 x 1.05 + 0.066 = 1.758 ns at ff. The rx_fclk rows
+compare all of rx_fclk's registers in the model with the capture flops
+alone in the report, so their earliest figures differ by more. cfg_clk's
+model range is 4.243 to 4.341 ns at ss and 1.592 to 1.634 ns at ff. The
+model's minimum period of core_clk is 9.533 ns at ss, against the period of
+9.615 ns.
+
+The port arcs of the model are compared below with the same figures from
+the flat timing of the layout, which ``make clock-offset`` gives for the
+worst pin of each interface. Input setup and hold are the time that data
+must be valid before and after the capturing edge at the clock pin, and
+clock to output counts from the launching edge at the clock pin. Model
+figures are read at the transitions of the sign-off driver, with a 0.020 pF
+load on outputs.
+
+=========  ===================  ========================  ======  ======  ======  ======  ======  ======
+Interface  Figure               Worst pin                 ss      ss      ss      ff      ff      ff
+                                                          model   block   diff.   model   block   diff.
+=========  ===================  ========================  ======  ======  ======  ======  ======  ======
+East       input setup          llr_ready                 -0.036  0.259   +0.295  -0.234  0.066   +0.300
+East       input hold           llr_ready                 3.289   3.338   +0.049  1.266   1.316   +0.050
+East       clock to out, max    llr_data[9]               5.843   6.137   +0.294  2.077   2.181   +0.104
+East       clock to out, min    llr_data[28]              5.233   4.985   -0.248  1.883   1.794   -0.089
+North      input setup          snr_ready                 0.735   1.034   +0.299  0.065   0.365   +0.300
+North      input hold           snr_ready                 3.400   3.451   +0.051  1.266   1.315   +0.049
+North      clock to out, max    snr_tag[0]                7.397   7.763   +0.366  2.620   2.752   +0.132
+North      clock to out, min    snr_valid                 5.820   5.540   -0.280  2.064   1.962   -0.102
+AXI        input setup          s_axi_awvalid             -0.654  -0.264  +0.390  -0.459  -0.062  +0.397
+AXI        input hold           s_axi_wdata[23]           3.595   3.644   +0.049  1.427   1.476   +0.049
+AXI        clock to out, max    s_axi_bvalid              6.849   7.207   +0.358  2.477   2.607   +0.130
+AXI        clock to out, min    s_axi_rdata[11] (ss),     5.762   5.528   -0.234  2.109   2.021   -0.088
+                                s_axi_rdata[9] (ff)
+=========  ===================  ========================  ======  ======  ======  ======  ======  ======
+
+The setup and hold arcs differ by the clock uncertainty, which the model
+leaves out (0.3 ns of setup on core_clk, 0.4 ns on cfg_clk and 0.05 ns of
+hold). The clock-to-output arcs are nominal in the model and differ by the
+5% derate, late or early, within 0.06 ns (5.843 x 1.05 = 6.135 ns against
+6.137 ns). The chip's timer comes to the block's own figures when it gives
+core_clk and cfg_clk at least the uncertainties of section 4.1 and derates
+the block's instance by 5%, as the block's constraints do. Without them the
+model is optimistic by the differences in the table. The models cover the
+func mode only (scan_clk has no arcs), and they leave out exceptions with
+-through or -to, which can only make them tighter.
+
+5. Port budgets
+===============
+
+The constraints give each interface the budget below, in both directions.
+For the synchronous interfaces a budget counts from the mean clock arrival
+at the block's registers (section 4.4). The constraints take it from the
+sign-off command's helper (at_mean_arrival), which refers each budget to
+the register nearest that mean at every corner. At ss in run
+``signoff_fourth_full`` these were
+gen_lane[0].u_eq_lane.u_min.first_zero[69] for core_clk and
+u_axi_regs.reg_points[853] for cfg_clk. An input budget of 4.3 ns gives the
+chip 4.3 ns from that mean to valid data at the block pin, and the block
+takes the rest of the period. An output budget of 4.3 ns leaves the chip
+4.3 ns from the block pin to its capturing register, setup included.
+
+================  ====================  ==========  =============  ===========  ===========================
+Interface         Pins                  Clock       Input max,     Output max,  Counted from
+                                                    min (ns)       min (ns)
+================  ====================  ==========  =============  ===========  ===========================
+Receive lanes     rx_i, rx_q,           rx_fclk,    8.0, 2.0                    the launching edge at the
+                  rx_valid, rx_start,   both edges                              pin (section 4.3)
+                  rx_tag
+LLR stream        llr_ready, llr_data,  core_clk    4.3, 0.0       4.3, 0.0     mean arrival of core_clk
+                  llr_tag, llr_valid
+SNR report        snr_ready, snr_data,  core_clk    3.8, 0.0       3.8, 0.0     mean arrival of core_clk
+                  snr_tag, snr_valid
+AXI4-Lite         s_axi_*               cfg_clk     9.6, 0.0       9.6, 0.0     mean arrival of cfg_clk
+Scan, shift mode  scan_in, scan_en,     scan_clk    8.0, 0.0       8.0, 0.0     mean arrival of scan_clk
+                  scan_out
+Resets            core_rst_n,           none        5.0 from the                the pin, datapath only,
+                  cfg_rst_n, rx_rst_n               pin to the                  no hold check
+                                                    synchronizer
+================  ====================  ==========  =============  ===========  ===========================
+
+The slack that the block kept inside these budgets is below, as the worst
+slack at an endpoint whose worst path starts at an input of the interface,
+or at an output of it, in the timing tables of run ``signoff_fourth_full``.
+
+================  =========  ========  ========  ========  ========
+Interface         Direction  Setup ss  Setup ff  Hold ss   Hold ff
+================  =========  ========  ========  ========  ========
+LLR stream        in         0.664     3.609     0.605     0.144
+LLR stream        out        3.317     4.462     0.950     0.272
+SNR report        in         0.432     3.818     0.502     0.149
+SNR report        out        2.119     4.358     1.528     0.445
+AXI4-Lite         in         5.372     7.981     0.500     0.086
+AXI4-Lite         out        6.565     8.321     1.393     0.438
+Receive lanes     in         1.205     1.618     1.220     1.695
+Scan, shift mode  in         9.747     10.985    1.281     0.375
+Scan, shift mode  out        27.586    30.345    1.476     0.465
+================  =========  ========  ========  ========  ========
+
+Hold is the margin that the chip must keep at the block's ports. Every
+input with a budget must hold its data until the block's mean clock arrival
+(the input minimum of 0.0 ns) at both corners. The block's own hold slack
+above that is as little as 0.086 ns (s_axi_wdata[23] at ff), so none of it
+can be lent to the chip. From the clock pin, the block needs its inputs
+held 3.338 ns at ss and 1.316 ns at ff after the core_clk edge (llr_ready),
+3.451 and 1.315 ns for snr_ready, and 3.644 and 1.476 ns after the cfg_clk
+edge for the AXI inputs (make clock-offset). A chip register that launches
+into the block meets these when its clock to output and wire delay are at
+least as long as its clock comes early against the block's mean arrival.
+
+On outputs, the block holds its data until its mean arrival plus at least
+0.272 ns (llr_data[28] at ff). The budget counts none of that, so the
+chip's wire delay to its capturing register must cover that register's hold
+time and its skew against the mean.
+
+6. Resets
+=========
+
+6.1 One domain alone
+--------------------
+
+Each clock domain has its own asynchronous, active-low reset input. Each
+reset alone acts as below (the specification, section 12).
+
+==========  ===============================================  ==================================================
+Reset       Resets                                           Effect on the rest of the block
+==========  ===============================================  ==================================================
+rx_rst_n    receive capture and the FIFO's write side        The core side returns to alignment, ends every
+                                                             burst in progress early with its complete slots'
+                                                             LLRs and reports, and discards each carrier's
+                                                             symbols until its next burst start.
+core_rst_n  the whole core domain, so bursts, rings, queued  The FIFO's write side discards symbols until the
+            slots, LLRs and reports in flight are lost, and  core side is live. AXI accesses to the SRAM
+            the shadows reload from the register file        windows end with SLVERR, register accesses are
+                                                             served. A coefficient write already on its way
+                                                             ends with SLVERR and leaves its word undefined,
+                                                             so the host rewrites the class.
+cfg_rst_n   the AXI slave and the register file, and an AXI  The core keeps running on its shadows and loads
+            transfer in progress is lost                     nothing until the host writes a group again.
+==========  ===============================================  ==================================================
+
+A domain leaves reset at the second rising edge of its own clock after its
+pin rises (reset_sync, the specification, section 3.3). The boundary
+registers between core_clk and cfg_clk take their reset synchronously,
+through a two-stage copy of the pin, at the third rising edge after the
+pin falls. A reset must therefore stay low for at least three rising edges
+of its own clock, with the clock running.
+
+6.2 Power-up
+------------
+
+The three resets need no order. From power-up, every reset must be held low
+while all three functional clocks run, for at least three rising edges of
+each clock, and test_mode and scan_en must be low. The resets may then be
+released in any order. If core_rst_n is released while the cfg domain is
+still in reset, the shadows load the register file's reset values, so every
+carrier stays disabled until the host configures it. ``make reset-sim``
+holds the resets for 20 core_clk cycles, releases rx_rst_n, cfg_rst_n and
+core_rst_n in that order 5 core_clk cycles apart, and then resets each
+domain alone. None of the 23 control outputs was unknown in any of 442
+samples, on the RTL and on the synthesized netlist. The bench's runs
+rx_reset, core_reset and cfg_reset passed in run ``signoff_fourth_full``.
+
+6.3 First transfer after a reset
+--------------------------------
+
+The first cycle in which each port accepts a transfer is below. No port
+accepts one while the logic behind it is in reset.
+
+==============  ==================================================================  ============================
+Port            First transfer                                                      Source
+==============  ==================================================================  ============================
+AXI4-Lite       awready, wready and arready rise at the third cfg_clk rising edge   RTL of reset_sync and
+                after cfg_rst_n rises, so the first handshake is at the fourth.     axi_regs, the specification,
+                A window access also needs the core domain out of reset, or it      sections 12 and 13
+                ends with SLVERR.
+Receive lanes   After rx_rst_n rises, symbols sampled before the 7th rx_fclk        the specification, section
+                rising edge are discarded and those from the 12th on are            5.3, the interface document,
+                accepted. After core_rst_n rises, symbols sampled before the 14th   section 2
+                core_clk rising edge are discarded and those from the 3rd rx_fclk
+                rising edge after the 16th core_clk rising edge on are accepted.
+                A symbol in between may go either way.
+LLR stream,     llr_valid and snr_valid stay low, and llr_ready and snr_ready are   the specification, sections
+SNR report      ignored, until the core domain leaves reset. A carrier's first      11.1 and 12
+                LLR comes at least 8 slots after its burst starts.
+==============  ==================================================================  ============================
+
+7. Test
+=======
+
+In functional operation test_mode and scan_en are low, and scan_out is
+held low by its gate. In shift, test_mode and scan_en are high, every
+reset is held high, and scan_clk (40.0 ns) clocks every flip-flop through
+the clock muxes. test_mode and scan_en are changed only while the clocks
+are stopped. Capture is used on the tester but is not a signed-off mode,
+and the timing models of section 4.5 do not cover shift. Shift timing at
+the chip follows the scan budgets of section 5.
+
+The 16 chains hold all 20,469 flip-flops, as listed in the stitch report
+(build/flow/reports/scan_chains.txt). Chain n runs from scan_in[n] to
+scan_out[n], and the pins of each pair stand 40.02 um apart on the south
+edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[5]),
+so scan_in[0] is taken at the falling edge of scan_clk and the other 15 at
+the rising edge. Lockup latches separate the clock domains on chains 0, 1
+and 2. ``make scan-sim`` shifted every chain at its length on the netlist
+of the layout of commit 4f60e44.
+
+=====  ======  =======  ================  =================
+Chain  Flops   Lockups  scan_in x (um)    scan_out x (um)
+=====  ======  =======  ================  =================
+0      1,279   2        92.23             132.25
+1      1,279   1        316.25            356.27
+2      1,279   1        540.73            580.75
+3      1,280   0        764.75            804.77
+4      1,279   0        989.23            1,029.25
+5      1,279   0        1,213.25          1,253.27
+6      1,280   0        1,437.73          1,477.75
+7      1,279   0        1,661.75          1,701.77
+8      1,279   0        1,886.23          1,926.25
+9      1,280   0        2,110.25          2,150.27
+10     1,279   0        2,334.73          2,374.75
+11     1,279   0        2,558.75          2,598.77
+12     1,280   0        2,783.23          2,823.25
+13     1,279   0        3,007.25          3,047.27
+14     1,279   0        3,231.73          3,271.75
+15     1,280   0        3,455.75          3,495.77
+=====  ======  =======  ================  =================
+
+8. Power
 ========
 
-The block's grid uses met4 and met5, with met5 for power only. The chip
-feeds it from a bump array of 190.4 um pitch, VDD and VSS in alternate
-columns, each bump landing on a met5 strap of its net. The feed points that
-the drop analysis takes are listed under [power] in the sign-off
-configuration. The static IR drop limit of 3% per rail
-applies to the block's own grid, so the chip's drop to the block's pins
-comes on top and must be budgeted at chip level.
+8.1 Supply pins and grid
+------------------------
 
-7. Memories
-===========
+The block has one supply, VDD and VSS, signed off at 1.60 V (ss), 1.80 V
+(typical) and 1.95 V (ff). The SRAMs' vccd1 and vssd1 join the same nets
+inside the block. Both supply pins are horizontal met5 straps across the
+core, and the grid below them is set in flow/pdn.tcl and flow/settings.tcl.
 
-The SRAM macros have a typical-corner view only. The block's timing at the
-slow and fast corners uses that view with a 10% derate, so figures that
-involve SRAM pins are estimates.
+=======  =====  ==============  ===============================  =========================================
+Net      Layer  Straps          Width and pitch                  Position
+=======  =====  ==============  ===============================  =========================================
+VDD      met5   81 (pin)        1.6 um, 27.2 um                  x 10.12 to 3,577.88 um, centres y 38.08 to
+                                                                 2,214.08 um
+VSS      met5   82 (pin)        1.6 um, 27.2 um                  x 10.12 to 3,577.88 um, centres y 24.48 to
+                                                                 2,227.68 um
+both     met4   vertical        1.6 um, 27.14 um                 over the core, and down to the SRAMs'
+                                                                 met4 supply pins through the met5 straps
+both     met1   rails           0.48 um, 5.44 um                 along the cell rows
+=======  =====  ==============  ===============================  =========================================
+
+8.2 Feed points
+---------------
+
+The chip feeds the block from a flip-chip bump array of 190.4 um pitch
+(seven met5 strap pitches), starting at (95.2, 95.2) um, with VDD and VSS
+in alternate columns. Each bump lands on the met5 strap of its net nearest
+to its row, which gives 120 VDD points (10 columns from x = 95.2 um, 380.8
+um apart) and 108 VSS points (9 columns from x = 285.6 um), in 12 rows.
+``make power-sources`` writes the list into the [power] section of
+signoff/touba_demod.toml, and the static drop of section 8.4 takes these
+points as ideal supplies. The chip's grid must feed the block at these
+points, or the block's drop figure does not apply.
+
+8.3 Power at the workload
+-------------------------
+
+Run ``signoff_fourth_full`` gives the power below at the typical corner
+(tt_025C_1v80) in the func mode. The activity comes from the bench's
+workload run (+test=workload, seed 1, 149.1 us of simulated time) on the
+final netlist, without cell delays, with every one of the 615,334 pins
+annotated. Glitch power is therefore left out.
+
+================================  ==========
+Group                             Power
+================================  ==========
+Clock trees                       43.3 mW
+Sequential cells                  79.4 mW
+Combinational cells               48.5 mW
+SRAM macros                       133.6 mW
+Total                             304.9 mW
+of which leakage                  0.19 mW
+================================  ==========
+
+The SRAM figure rests on the kit's typical view and on 10 mW assumed for
+each of the 13 macros (the [power] section of
+signoff/touba_demod.limits.toml), so it is an estimate (section 9).
+
+8.4 Static drop budget
+----------------------
+
+The specification, section 18, limits the static IR drop to 3% per rail
+at the workload's power. That limit covers the whole way from the chip's
+supply to the block's cells, so the chip's grid and the block share it.
+Run ``signoff_fourth_full`` measured the block's own share with ideal
+supplies at the feed points of section 8.2, at 1.80 V.
+
+=====  ===========  ================================  ===============  ===============
+Rail   Block drop   Worst place                       Limit            Left for the
+                                                                       chip
+=====  ===========  ================================  ===============  ===============
+VDD    0.20%,       u_symbol_buffer.u_bank6.u_macro   3%, 54.0 mV      2.80%, 50.4 mV
+       3.6 mV       at (2,087.71, 827.53) um
+VSS    0.22%,       u_symbol_buffer.u_bank5.u_macro   3%, 54.0 mV      2.78%, 50.0 mV
+       4.0 mV       at (1,334.23, 827.53) um
+=====  ===========  ================================  ===============  ===============
+
+The block uses at most 0.22% (VSS), so the chip's grid, bumps and package
+may drop at most 2.78% (50.0 mV) to the block's feed points on either rail
+at the block's 304.9 mW.
+
+9. Estimates
+============
+
+The figures below are estimates, and chip integration should carry their
+margins.
+
+* Every path that touches an SRAM rests on the kit's typical-only view
+  (TT, 1.8 V, 25 C), which the slow and fast corners use with a 10% cell
+  derate on the macros against 5% on the cells
+  (constraints/touba_demod_common.sdc, the specification, section 15). The
+  sign-off run notes that every such path is an estimate, and the timing
+  model inherits them. The crossing paths of section 4.2 pass through no
+  SRAM.
+* SRAM power is the Liberty view's figure with 10 mW assumed for each
+  macro, so the power of section 8.3 and the drop of section 8.4 are
+  estimates.
+* The activity comes from a run without cell delays, so glitch power is
+  not included.
+* core_clk's insertion of 4.665 ns at ss is over the specification's 4.0 ns
+  (section 4.4), an open item in signoff/pending.
+* The two timers of section 4.2 differ by up to 0.24 ns on the same
+  crossing paths, and the allowed offset takes the smaller figure of each.
