@@ -25,9 +25,23 @@ file mkdir $folder
 if {$view eq "layout"} {
     write_abstract_lef -bloat_occupied_layers [file join $folder $design_top.lef]
     write_verilog -remove_cells $filler_cells [file join $folder $design_top.v]
+    write_verilog -include_pwr_gnd -remove_cells $filler_cells [file join $folder ${design_top}_pg.v]
 
-    estimate_parasitics -placement
-    read_modes
+    # Port budgets name the register nearest the mean clock arrival. Sign-off
+    # finds it on extracted wires, so the slow corner's parasitics are read
+    # into each mode's scene before that mode's constraints.
+    set spef [file rootname [flow_input STAGE_INPUT]]_slow.spef
+    set clock_tree_built 1
+    read_spef -corner slow $spef
+    read_sdc -mode func [flow_input SDC_FUNC]
+    set_propagated_clock [all_clocks]
+
+    set_mode shift
+    define_scene slow_shift -mode shift -liberty [concat [flow_input LIB_SLOW] [flow_input SRAM_LIBS]]
+    read_spef -corner slow_shift $spef
+    read_sdc -mode shift [flow_input SDC_SHIFT]
+    set_propagated_clock [all_clocks]
+
     foreach mode {func shift} {
         write_sdc -mode $mode [file join $folder ${design_top}_$mode.sdc]
     }
