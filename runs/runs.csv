@@ -23,6 +23,6 @@ clusters_40,eco,1,0.076,0.000,0.085,0,0,,120870
 clock_balance,eco,1,0.185,0.000,0.089,0,0,4989143,120870
 npc_swap,eco,1,0.082,0.000,0.085,0,0,4989348,120870
 signoff_first_full,signoff,1,,,,,,,
-signoff_second_full,signoff,1,0.164,,0.012,,,,
-signoff_third_full,signoff,1,0.164,,0.011,,82,1684780,120857
-signoff_fourth_full,signoff,1,0.180,,0.086,,0,1685670,120857
+signoff_second_full,signoff,1,0.164,,0.012,,,4988460,120870
+signoff_third_full,signoff,1,0.164,,0.011,,82,4988460,120870
+signoff_fourth_full,signoff,1,0.180,,0.086,,0,4989348,120870
