@@ -143,8 +143,13 @@ $(FLOW_DIR)/4_place.sum: FORCE | $(FLOW_DIR)/3_scan.odb
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sum
 	$(call layout,4_place,flow/place.tcl,$(FLOW_DIR)/3_scan.odb)
 
+# CTS_TRUNK=1 builds the designed core_clk tree (flow/clock_trunk.tcl) in
+# place of the tree builder's
+CTS_TRUNK ?= 0
+export CTS_TRUNK
+
 $(FLOW_DIR)/5_cts.sum: FORCE | $(FLOW_DIR)/4_place.odb
-	$(call stamp,$@,$(FLOW_DIR)/4_place.odb $(STAGE_COMMON) flow/cts.tcl)
+	$(call stamp,$@,$(FLOW_DIR)/4_place.odb $(STAGE_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_trunk_balance.tcl,CTS_TRUNK=$(CTS_TRUNK))
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 	$(call layout,5_cts,flow/cts.tcl,$(FLOW_DIR)/4_place.odb)
 

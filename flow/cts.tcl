@@ -81,6 +81,11 @@ proc sink_centroid {sinks} {
 # that the tree builder may move towards their sinks. Placement repair and
 # the tree builder size the muxes as loads ask (the core mux came out as
 # mux2_2, at 0.7 ns), so they are set to the strongest size and kept.
+# A designed core_clk trunk (CTS_TRUNK) starts at the mux beside its pin
+set trunk_mode [expr {[info exists ::env(CTS_TRUNK)] && $::env(CTS_TRUNK) ne "" && $::env(CTS_TRUNK)}]
+if {$trunk_mode} {
+    set clock_muxes_free {}
+}
 set core [$block getCoreArea]
 foreach {port mux} $clock_muxes {
     set box  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -161,16 +166,46 @@ dict for {edge sinks} $capture_sinks {
 
 detailed_placement
 
+if {$trunk_mode} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+}
+
 # ==============================================================================
 # Trees
 # ==============================================================================
 
+# With a trunk, the builder passes the kept trunk nets and builds a local
+# tree below each tap. The pin's net to the mux is left alone, where it
+# would otherwise put two inverters ahead of the mux.
 estimate_parasitics -placement
-set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -skip_nets [lmap net $capture_nets {$net getName}]
+set skip_nets [lmap net $capture_nets {$net getName}]
+if {$trunk_mode} {
+    lappend skip_nets [[[$trunk_mux findITerm A0] getNet] getName]
+}
+set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -skip_nets $skip_nets
 clock_tree_synthesis -no_gate_clones \
     -max_skew $cts_max_skew -max_slew $cts_max_slew \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 report_cts -out_file [file join $reports cts_trees.rpt]
+if {$trunk_mode} {
+    foreach leaf $trunk_leaves {
+        unset_dont_touch [get_cells [$leaf getName]]
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                unset_dont_touch [get_nets [[$iterm getNet] getName]]
+            }
+        }
+    }
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    trunk_balance
+    foreach pad $trunk_pads {
+        set_dont_touch [get_cells [$pad getName]]
+        set_dont_touch [get_nets [[[$pad findITerm X] getNet] getName]]
+    }
+    detailed_placement
+}
 
 # The tree builder evens the capture trunk with the FIFO by a chain ahead of
 # it. The chain is taken out so that the capture flops see the clock early,
@@ -229,7 +264,7 @@ set_dont_touch [get_cells u_cfg_clk_mux.u_mux]
 # back along that wire, so that the two share it with no added stage. A delay
 # cell drives too weakly even for half the wire (0.62 ns), so the cfg root
 # stands beside it.
-foreach mux {u_core_clk_mux.u_mux u_cfg_clk_mux.u_mux} {
+foreach mux [expr {$trunk_mode ? {u_cfg_clk_mux.u_mux} : {u_core_clk_mux.u_mux u_cfg_clk_mux.u_mux}}] {
     set driver [$block findInst $mux]
     set root [[lindex [net_sinks [output_net $driver X]] 0] getInst]
     while {[string match cfg_clock_delay* [$root getName]]} {

@@ -146,7 +146,8 @@ proc router_markers {report} {
     return $count
 }
 
-# Limit repair leaves the clock trees alone. A tree net over its slew limit
+# Limit repair leaves the clock trees alone. A tree net over its slew limit,
+# unless its driver is kept,
 # gets the next larger inverter of the tree's list as its driver, and once
 # that is the largest, a twin of the driver beside it takes the half of the
 # sinks that lies furthest from it.
@@ -171,6 +172,7 @@ proc repair_clock_slews {} {
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             set driver_inst [$driver getInst]
+            if {[$driver_inst isDoNotTouch]} continue
             set master [$driver_inst getMaster]
             set index [lsearch -exact $cts_buffers [$master getName]]
             if {$index < 0} continue

@@ -150,6 +150,31 @@ set cts_cluster_size      24
 set cts_cluster_diameter  60.0
 set cts_slew_passes       3
 
+# Designed core_clk tree (CTS_TRUNK): bisection depths that get a trunk
+# inverter below the root, then taps and leaves of bounded count
+set trunk_depths          {0 1 2 4 6}
+set trunk_master          sky130_fd_sc_hd__clkinv_16
+set trunk_tap_master      sky130_fd_sc_hd__clkinv_8
+set trunk_leaf_master     sky130_fd_sc_hd__clkinv_8
+set trunk_gated_tap_master sky130_fd_sc_hd__clkbuf_16
+set trunk_tap_size        72
+set trunk_tap_spread      400.0
+set trunk_leaf_size       18
+set trunk_leaf_spread     120.0
+set trunk_root_offset     8.0
+set trunk_max_wire        800.0
+set trunk_max_fanout      6
+set trunk_pad_master      sky130_fd_sc_hd__clkbuf_4
+set trunk_sizes           {
+    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
+set trunk_balance_tolerance 0.3
+set trunk_balance_slew    0.33
+set trunk_balance_rounds  10
+set trunk_pad_gap         0.35
+
 # Receive capture tap and lane delays
 set cts_tap_buffer        sky130_fd_sc_hd__clkbuf_16
 set rx_tap_sinks          8
