@@ -386,8 +386,8 @@ include integration.mk
 
 .PHONY: signoff signoff-layout signoff-full
 
-SIGNOFF_STEPS := signoff-layout signoff-full clock-report lane-report gray-report reset-sim scan-sim \
-                 equiv check-floorplan route-check
+SIGNOFF_STEPS := signoff-layout clock-report lane-report gray-report reset-sim scan-sim \
+                 equiv check-floorplan route-check handoff signoff-full
 
 # Every step runs after a failure too. The reports and the netlist are held to
 # the ECO's layout, so that none of them falls back on an older stage when the
@@ -398,5 +398,9 @@ signoff:
 signoff-layout:
 	$(MAKE) --no-print-directory $(FLOW_DIR)/7_eco.gds
 
+# SIGNOFF_FLAGS takes --release for the release bars, and --record to renew
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)_full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_full
