@@ -143,9 +143,9 @@ $(FLOW_DIR)/4_place.sum: FORCE | $(FLOW_DIR)/3_scan.odb
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sum
 	$(call layout,4_place,flow/place.tcl,$(FLOW_DIR)/3_scan.odb)
 
-# CTS_TRUNK=1 builds the designed core_clk tree (flow/clock_trunk.tcl) in
-# place of the tree builder's
-CTS_TRUNK ?= 0
+# The core_clk tree is built by design (flow/clock_trunk.tcl); CTS_TRUNK=0
+# leaves it to the tree builder
+CTS_TRUNK ?= 1
 export CTS_TRUNK
 
 $(FLOW_DIR)/5_cts.sum: FORCE | $(FLOW_DIR)/4_place.odb

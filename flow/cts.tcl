@@ -174,9 +174,9 @@ if {$trunk_mode} {
 # Trees
 # ==============================================================================
 
-# With a trunk, the builder passes the kept trunk nets and builds a local
-# tree below each tap. The pin's net to the mux is left alone, where it
-# would otherwise put two inverters ahead of the mux.
+# With a designed core_clk tree every net of it is kept, so the builder
+# makes only the other clocks' trees. The pin's net to the core mux is left
+# alone too, where the builder would put two inverters ahead of the mux.
 estimate_parasitics -placement
 set skip_nets [lmap net $capture_nets {$net getName}]
 if {$trunk_mode} {
