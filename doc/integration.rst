@@ -14,8 +14,11 @@ Touba-DEMOD integration notes
 of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
 registers and ordering rules are in the interface document, and its
 function in the specification. The layout figures below come from the ECO
-layout of commit 4f60e44 (build/flow/7_eco.def), on which the sign-off
-command passed in full in run ``signoff_fourth_full``, and the table
+layout of commit 38c2383 (build/flow/7_eco.def), whose core_clk tree is
+built by design (specification, section 17), through ``make eco``,
+``make handoff`` and ``make clock-offset``. The figures of sign-off
+timing, power and static drop come from the sign-off command's full run on
+the layout of commit 4f60e44 (run ``signoff_fourth_full``). The table
 gives the make target or run behind each kind of figure.
 
 ===========================  ==============================================
@@ -23,17 +26,24 @@ Figures                      Made by
 ===========================  ==============================================
 pin table (doc/pins.csv)     ``make pin-table`` (scripts/pin_table.py)
 clock offset, port timing    ``make clock-offset`` (scripts/clock_offset.tcl),
-at the pins                  reports in build/integration
-clock insertion              ``make clock-report``
-receive lane timing          ``make lane-report``
-timing model, abstract       ``make views``
-slack, power, static drop    sign-off run ``signoff_fourth_full``
+at the pins                  layout of commit 38c2383, reports in
+                             build/integration
+clock insertion, receive     ``make handoff`` (the reports of
+lane timing                  ``make clock-report`` and ``make lane-report``),
+                             layout of commit 38c2383
+timing model, abstract,      ``make handoff``, layout of commit 38c2383
+hand-off SDC
+sign-off slack, power,       sign-off run ``signoff_fourth_full``, layout of
+static drop, wire length     commit 4f60e44
 ===========================  ==============================================
 
-The hand-off views are built by ``make views`` from the same layout. They
-are the GDS, the abstract LEF, Liberty timing models at the slow (ss) and
-fast (ff) corners, the final netlist, SPEF at both corners, and the SDC of
-the functional (func) and scan shift (shift) modes.
+The hand-off set is built by ``make handoff`` from the same layout, in
+build/handoff. It contains the GDS, the abstract LEF, Liberty timing models
+at the slow (ss) and fast (ff) corners, the final netlist with and without
+power pins, SPEF at both corners, and the SDC of the functional (func) and
+scan shift (shift) modes. The clock, lane and Gray-pointer reports, a check
+of each mode's SDC and of the GDS, and a manifest with checksums
+(MANIFEST.txt) come with them.
 
 2. Outline and layers
 =====================
@@ -61,9 +71,10 @@ outside the outline, so the block asks for no halo of its own.
 2.2 Layers
 ----------
 
-The layers are used as listed below, as read from the layout's DEF and the
-wire lengths of run ``signoff_fourth_full``. Signal routing stops at met4,
-and met5 carries only the VDD and VSS straps.
+The layers are used as listed below, as read from the layout's DEF. The
+wire lengths are those of run ``signoff_fourth_full`` on the layout of
+commit 4f60e44. Signal routing stops at met4, and met5 carries only the VDD
+and VSS straps.
 
 =======  ==========================================================  ============
 Layer    Use in the block                                            Signal wire
@@ -80,7 +91,7 @@ met5     VDD and VSS straps and pins only (section 8.1)              0
 2.3 Blockages
 -------------
 
-The abstract LEF (build/views/touba_demod.lef) covers the whole outline
+The abstract LEF (build/handoff/touba_demod.lef) covers the whole outline
 with obstructions on nwell, pwell, li1 and met1 to met5. The chip may
 therefore route over the block on no layer, met5 included. It reaches the
 signal pins from outside the outline on the pin's own layer, and the
@@ -106,7 +117,9 @@ The 234 signal pins stand on the four edges as summarized below. Each pin
 is a rectangle at the edge, 2.0 um deep into the block, 0.28 um wide on
 met2 and 0.30 um wide on met3. Positions are pin centres along the edge.
 The per-pin table, with every pin's side, layer, centre and size, is
-doc/pins.csv, which ``make pin-table`` writes from the layout's DEF.
+doc/pins.csv, which ``make pin-table`` writes from the layout's DEF. The
+pins and the outline are the same on the layouts of commits 4f60e44 and
+38c2383.
 
 ======  =====  ===  ===  =====  ========================  ===============================
 Side    Pins   In   Out  Layer  Span along the edge (um)  Groups
@@ -182,41 +195,47 @@ slack from cfg_clk to core_clk and hold slack from core_clk to cfg_clk. An
 earlier one costs hold slack from cfg_clk to core_clk and setup slack from
 core_clk to cfg_clk.
 
-``make clock-offset`` on the layout of commit 4f60e44 measures the worst
+``make clock-offset`` on the layout of commit 38c2383 measures the worst
 register-to-register path in each direction at ss and ff, on the layout's
 own extracted parasitics. The table also gives the worst crossing path in
-the timing tables of run ``signoff_fourth_full``, which extracts its own
-parasitics. Both include the uncertainties of section 4.1.
+the timing tables of run ``signoff_fourth_full`` on the layout of commit
+4f60e44, which extracts its own parasitics. All figures include the
+uncertainties of section 4.1.
 
-=====================  ======  =============  ===========  =============  ===========
-Path                   Check   ss,            ss,          ff,            ff,
-                               clock-offset   sign-off     clock-offset   sign-off
-=====================  ======  =============  ===========  =============  ===========
-cfg_clk to core_clk    setup   0.454          0.692        6.485          6.569
-cfg_clk to core_clk    hold    1.200          1.053        0.295          0.224
-core_clk to cfg_clk    setup   2.603          2.515        7.144          7.068
-core_clk to cfg_clk    hold    1.466          1.564        0.367          0.441
-=====================  ======  =============  ===========  =============  ===========
+=====================  ======  =============  =============  ============  ============
+Path                   Check   ss,            ff,            ss,           ff,
+                               clock-offset,  clock-offset,  sign-off,     sign-off,
+                               38c2383        38c2383        4f60e44       4f60e44
+=====================  ======  =============  =============  ============  ============
+cfg_clk to core_clk    setup   0.217          6.501          0.692         6.569
+cfg_clk to core_clk    hold    0.714          0.166          1.053         0.224
+core_clk to cfg_clk    setup   3.983          7.567          2.515         7.068
+core_clk to cfg_clk    hold    1.093          0.278          1.564         0.441
+=====================  ======  =============  =============  ============  ============
 
-The worst paths run from the register file into the core's host read data
-and shadow registers (u_axi_regs.reg_class to u_core_config.host_rdata,
-u_axi_regs.reg_points to u_core_config.sh_point) and from the core's read
-data back to the AXI read data register (u_core_config.host_rdata to
-u_axi_regs.s_axi_rdata). None passes through an SRAM. Taking the smaller
-figure of the two timers in each case, the allowed offset is as follows.
+The worst paths run from the register file into the core's host read data,
+shadow and coefficient write registers (u_axi_regs.reg_class to
+u_core_config.host_rdata, u_axi_regs.reg_points to u_core_config.sh_point,
+u_axi_regs.host_wdata to u_core_config.coef_h_wdata), and from the core's
+status registers back to the AXI read data register
+(u_core_config.st_pilot_ptr and u_core_config.core_up to
+u_axi_regs.s_axi_rdata). None passes through an SRAM. The allowed offset
+below is taken from the clock-offset figures alone, since the sign-off
+figures belong to the earlier layout.
 
 =============================================  ========  ========  ========
 Offset of the cfg_clk edge against core_clk's  ss        ff        Both
 =============================================  ========  ========  ========
-cfg_clk later, at most                         0.454 ns  0.367 ns  0.367 ns
-cfg_clk earlier, at most                       1.053 ns  0.224 ns  0.224 ns
+cfg_clk later, at most                         0.217 ns  0.278 ns  0.217 ns
+cfg_clk earlier, at most                       0.714 ns  0.166 ns  0.166 ns
 =============================================  ========  ========  ========
 
 The chip must therefore hold the cfg_clk rising edge at its pin between
-0.224 ns before and 0.367 ns after the core_clk rising edge at its pin, at
-both corners. Both bounds are hold checks at ff, so they are met most
-easily by deriving the two clocks from one source and routing them as a
-matched pair to the adjacent pins of section 3.2.
+0.166 ns before and 0.217 ns after the core_clk rising edge at its pin, at
+both corners. The later bound is the setup check from cfg_clk to core_clk
+at ss, and the earlier bound is the hold check in the same direction at
+ff. Both are met most easily by deriving the two clocks from one source and
+routing them as a matched pair to the adjacent pins of section 3.2.
 
 4.3 Receive window
 ------------------
@@ -224,25 +243,27 @@ matched pair to the adjacent pins of section 3.2.
 The front end launches a symbol on every rx_fclk edge, and the symbol is
 valid at the block pins from 2.0 ns before to 2.0 ns after the next edge,
 which samples it (the specification, section 4). The block needs less than
-that window. ``make lane-report`` on the layout of commit 4f60e44 gives the
-worst lane slack against that 2.0 ns window, so the window that the block
-needs at its pins is 2.0 ns less the slack on each side.
+that window. The lane report of the layout of commit 38c2383
+(``make handoff``, as ``make lane-report`` writes it) gives the worst lane
+slack against that 2.0 ns window, so the window that the block needs at its
+pins is 2.0 ns less the slack on each side.
 
 ======  ==========================  ==========================  ================  ================
 Corner  Worst setup slack           Worst hold slack            Valid before the  Valid after the
                                                                 edge, needed      edge, needed
 ======  ==========================  ==========================  ================  ================
-ss      1.168 ns (rx_i[5], falling  1.287 ns (rx_i[2], falling  0.832 ns          0.713 ns
+ss      1.196 ns (rx_i[0], falling  1.303 ns (rx_i[2], falling  0.804 ns          0.697 ns
         edge capture)               edge capture)
-ff      1.602 ns (rx_i[5], falling  1.719 ns (rx_i[2], falling  0.398 ns          0.281 ns
-        edge capture)               edge capture)
+ff      1.610 ns (rx_i[0] and       1.726 ns (rx_i[2], falling  0.390 ns          0.274 ns
+        rx_valid, falling edge      edge capture)
+        capture)
 ======  ==========================  ==========================  ================  ================
 
 Between the package pins and the block pins, the chip may therefore shift
-any lane against rx_fclk by at most 1.168 ns later or 1.287 ns earlier, on
+any lane against rx_fclk by at most 1.196 ns later or 1.303 ns earlier, on
 either edge, out of the 2.0 ns window that the front end guarantees. The
 data delay inside the block less the clock's insertion lies between
--0.806 and -0.198 ns at ss and between -0.286 and -0.042 ns at ff, within
+-0.800 and -0.233 ns at ss and between -0.291 and -0.046 ns at ff, within
 the -1.0 to +0.7 ns of the specification, section 17. rx_fclk is
 asynchronous to the other clocks, so its phase against them does not
 matter.
@@ -250,66 +271,81 @@ matter.
 4.4 Clock insertion
 -------------------
 
+The core_clk tree is built by design (the specification, section 17). A
+root inverter stands beside the clock mux, next to the core_clk pin at the
+south edge, and drives a trunk of inverters at the centroids of groups of
+sinks of equal count. Taps and leaves of bounded count, and copies of the
+equalizer lane's clock gate for its gated flip-flops, end every branch
+after the same number of inverters.
+
 The block's reports count clock arrival from an ideal edge at the source,
 through the driving cell that the constraints put on every input
 (sky130_fd_sc_hd__buf_4). ``make clock-offset`` measures that cell's delay
-to the pin as 0.139 to 0.155 ns at ss and 0.060 to 0.067 ns at ff. The
-insertion figures are below, with the late latency of the earliest and the
-latest sink from ``make clock-report`` and the mean arrival at the
-registers, midway between early and late, from run ``signoff_fourth_full``.
+to the first cell on the clock net as 0.034 to 0.037 ns at ss and 0.013 to
+0.015 ns at ff for core_clk, and as 0.141 to 0.156 ns and 0.061 to
+0.067 ns for cfg_clk. The difference follows the pins' load, 0.008 pF on
+core_clk and 0.043 pF on cfg_clk in the timing model. The insertion figures
+below are the late latencies of the clock report on the layout of commit
+38c2383 (``make handoff``), for the earliest and the latest sink and for
+the registers on each interface's port paths.
 
-=========  ======  ======================================  ==============
-Clock      Corner  Late latency, earliest to latest sink   Mean arrival
-=========  ======  ======================================  ==============
-core_clk   ss      4.189 to 4.665 ns (18,683 flops and 26  4.477 ns
-                   SRAM clock pins)
-core_clk   ff      1.539 to 1.757 ns                       1.701 ns
-cfg_clk    ss                                              4.491 ns
-cfg_clk    ff                                              1.703 ns
-rx_fclk    ss      2.128 to 2.169 ns (56 capture flops)    2.055 ns
-rx_fclk    ff      0.758 to 0.781 ns                       0.759 ns
-scan_clk   ss                                              4.601 ns (shift)
-scan_clk   ff                                              1.735 ns (shift)
-=========  ======  ======================================  ==============
+=========  ======  ======================================  ===========================
+Clock      Corner  Late latency, earliest to latest sink   Port registers, mean
+                                                           (earliest to latest)
+=========  ======  ======================================  ===========================
+core_clk   ss      3.227 to 3.772 ns (18,683 flops and     LLR 3.389 (3.308 to 3.516),
+                   26 SRAM clock pins)                     SNR 3.476 (3.372 to 3.612)
+core_clk   ff      1.222 to 1.427 ns                       LLR 1.292 (1.247 to 1.321),
+                                                           SNR 1.325 (1.287 to 1.383)
+cfg_clk    ss                                              AXI 3.391 (3.346 to 3.406)
+cfg_clk    ff                                              AXI 1.287 (1.271 to 1.291)
+rx_fclk    ss      2.122 to 2.168 ns (56 capture flops)
+rx_fclk    ff      0.757 to 0.785 ns
+=========  ======  ======================================  ===========================
 
-The chip's tree sees each of the core_clk and cfg_clk pins as one sink
-whose own insertion is the mean arrival less the driving cell, 4.33 ns at
-ss and 1.64 ns at ff for both clocks. The port budgets of section 5 count
-from that mean, so the chip's registers that exchange data with the block
-should be clocked at it. The specification, section 17, limits core_clk's
-insertion at ss to 4.0 ns, and the block exceeds it at 4.665 ns (an open
-item in signoff/pending). The chip's tree must therefore reach the block's
-pin 0.665 ns earlier than a block within that limit would need.
+The SRAM clock pins lie between 3.335 and 3.639 ns at ss and between 1.259
+and 1.357 ns at ff. The core_clk insertion of 3.772 ns at ss is within the
+4.0 ns of the specification, section 17, and the skew of 0.545 ns within
+its 0.6 ns.
+
+The chip's tree sees each of the core_clk and cfg_clk pins as one sink. The
+port budgets of section 5 count from the mean clock arrival at the block's
+registers, and the registers on every interface's port paths stand within
+0.25 ns of their own mean. The chip's registers that exchange data with the
+block should therefore be clocked at the port registers' latency less the
+driving cell, which is 3.35 ns (LLR), 3.44 ns (SNR) and 3.24 ns (AXI) at
+ss, and 1.28, 1.31 and 1.22 ns at ff.
 
 4.5 Timing model against the block's timing
 -------------------------------------------
 
-The chip's timer reads the Liberty models of ``make views``
-(build/views/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
-arcs (min_clock_tree_path and max_clock_tree_path), read at the pin
-transition that the constraints' driving cell gives (core_clk 0.198 ns at
-ss and 0.090 ns at ff, rx_fclk 0.299 and 0.130 ns), compare with the
-block's own reports as follows.
+The chip's timer reads the Liberty models of ``make handoff``
+(build/handoff/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
+arcs (min_clock_tree_path and max_clock_tree_path) are read at the pin
+transition that the constraints' driving cell gives at the model's pin
+capacitance (core_clk 0.061 ns at ss and 0.025 ns at ff, rx_fclk 0.299 and
+0.130 ns). They compare with the block's own reports as follows.
 
 =========  ======  =====================  =====================  ===============
 Clock      Corner  Model, earliest and    Block, earliest and    Block less
                    latest (ns)            latest (ns)            model (ns)
 =========  ======  =====================  =====================  ===============
-core_clk   ss      3.844, 4.297           4.189, 4.665           +0.345, +0.368
-core_clk   ff      1.403, 1.611           1.539, 1.757           +0.136, +0.146
-rx_fclk    ss      1.607, 1.887           2.128, 2.169           +0.521, +0.282
-rx_fclk    ff      0.576, 0.688           0.758, 0.781           +0.182, +0.093
+core_clk   ss      3.039, 3.557           3.227, 3.772           +0.188, +0.215
+core_clk   ff      1.150, 1.345           1.222, 1.427           +0.072, +0.082
+rx_fclk    ss      1.606, 1.897           2.122, 2.168           +0.516, +0.271
+rx_fclk    ff      0.575, 0.684           0.757, 0.785           +0.182, +0.101
 =========  ======  =====================  =====================  ===============
 
 The model gives the nominal delay from the pin, and the block's reports add
 the driving cell and the 5% late derate of the constraints. For core_clk
-this accounts for the whole difference, since 4.297 x 1.05 + 0.154 = 4.666
-ns at ss and 1.611 x 1.05 + 0.066 = 1.758 ns at ff. The rx_fclk rows
+this accounts for the whole difference, since 3.557 x 1.05 + 0.037 = 3.772
+ns at ss and 1.345 x 1.05 + 0.015 = 1.427 ns at ff. The rx_fclk rows
 compare all of rx_fclk's registers in the model with the capture flops
 alone in the report, so their earliest figures differ by more. cfg_clk's
-model range is 4.243 to 4.341 ns at ss and 1.592 to 1.634 ns at ff. The
-model's minimum period of core_clk is 9.533 ns at ss, against the period of
-9.615 ns.
+model range is 2.969 to 3.098 ns at ss and 1.114 to 1.168 ns at ff. The
+model's minimum period of core_clk is 9.607 ns at ss, 0.008 ns under the
+period of 9.615 ns, the same margin as the worst func setup slack that the
+hand-off SDC check reads at ss.
 
 The port arcs of the model are compared below with the same figures from
 the flat timing of the layout, which ``make clock-offset`` gives for the
@@ -323,26 +359,27 @@ load on outputs.
 Interface  Figure               Worst pin                 ss      ss      ss      ff      ff      ff
                                                           model   block   diff.   model   block   diff.
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
-East       input setup          llr_ready                 -0.036  0.259   +0.295  -0.234  0.066   +0.300
-East       input hold           llr_ready                 3.289   3.338   +0.049  1.266   1.316   +0.050
-East       clock to out, max    llr_data[9]               5.843   6.137   +0.294  2.077   2.181   +0.104
-East       clock to out, min    llr_data[28]              5.233   4.985   -0.248  1.883   1.794   -0.089
-North      input setup          snr_ready                 0.735   1.034   +0.299  0.065   0.365   +0.300
-North      input hold           snr_ready                 3.400   3.451   +0.051  1.266   1.315   +0.049
-North      clock to out, max    snr_tag[0]                7.397   7.763   +0.366  2.620   2.752   +0.132
-North      clock to out, min    snr_valid                 5.820   5.540   -0.280  2.064   1.962   -0.102
-AXI        input setup          s_axi_awvalid             -0.654  -0.264  +0.390  -0.459  -0.062  +0.397
-AXI        input hold           s_axi_wdata[23]           3.595   3.644   +0.049  1.427   1.476   +0.049
-AXI        clock to out, max    s_axi_bvalid              6.849   7.207   +0.358  2.477   2.607   +0.130
-AXI        clock to out, min    s_axi_rdata[11] (ss),     5.762   5.528   -0.234  2.109   2.021   -0.088
-                                s_axi_rdata[9] (ff)
+East       input setup          llr_ready                 0.891   1.185   +0.294  0.081   0.379   +0.298
+East       input hold           llr_ready                 2.207   2.262   +0.055  0.894   0.946   +0.052
+East       clock to out, max    llr_data[2] (ss),         4.857   5.104   +0.247  1.765   1.856   +0.091
+                                llr_data[9] (ff)
+East       clock to out, min    llr_data[28] (ss),        4.293   4.087   -0.206  1.577   1.503   -0.074
+                                llr_data[18] (ff)
+North      input setup          snr_ready                 1.829   2.129   +0.300  0.382   0.682   +0.300
+North      input hold           snr_ready                 2.259   2.309   +0.050  0.938   0.987   +0.049
+North      clock to out, max    snr_data[9]               7.459   7.861   +0.402  2.623   2.766   +0.143
+North      clock to out, min    snr_valid                 4.858   4.621   -0.237  1.782   1.695   -0.087
+AXI        input setup          s_axi_awvalid             0.462   0.850   +0.388  -0.031  0.365   +0.396
+AXI        input hold           s_axi_wdata[23]           2.278   2.327   +0.049  0.933   0.982   +0.049
+AXI        clock to out, max    s_axi_bvalid              5.553   5.840   +0.287  1.995   2.099   +0.104
+AXI        clock to out, min    s_axi_rdata[11]           4.509   4.355   -0.154  1.640   1.585   -0.055
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
 
 The setup and hold arcs differ by the clock uncertainty, which the model
 leaves out (0.3 ns of setup on core_clk, 0.4 ns on cfg_clk and 0.05 ns of
 hold). The clock-to-output arcs are nominal in the model and differ by the
-5% derate, late or early, within 0.06 ns (5.843 x 1.05 = 6.135 ns against
-6.137 ns). The chip's timer comes to the block's own figures when it gives
+5% derate, late or early, within 0.08 ns (4.857 x 1.05 = 5.100 ns against
+5.104 ns). The chip's timer comes to the block's own figures when it gives
 core_clk and cfg_clk at least the uncertainties of section 4.1 and derates
 the block's instance by 5%, as the block's constraints do. Without them the
 model is optimistic by the differences in the table. The models cover the
@@ -356,13 +393,15 @@ The constraints give each interface the budget below, in both directions.
 For the synchronous interfaces a budget counts from the mean clock arrival
 at the block's registers (section 4.4). The constraints take it from the
 sign-off command's helper (at_mean_arrival), which refers each budget to
-the register nearest that mean at every corner. At ss in run
-``signoff_fourth_full`` these were
-gen_lane[0].u_eq_lane.u_min.first_zero[69] for core_clk and
-u_axi_regs.reg_points[853] for cfg_clk. An input budget of 4.3 ns gives the
-chip 4.3 ns from that mean to valid data at the block pin, and the block
-takes the rest of the period. An output budget of 4.3 ns leaves the chip
-4.3 ns from the block pin to its capturing register, setup included.
+the register nearest that mean at every corner. On the layout of commit
+38c2383 the hand-off SDC (``make handoff``) names the registers found at
+ss, gen_lane[0].u_eq_lane.gen_metric[1].u_metric.point[9] for core_clk,
+u_axi_regs.reg_points[863] for cfg_clk and
+u_pilot_estimator.u_power.sum_square[0][5] for scan_clk. An input budget
+of 4.3 ns gives the chip 4.3 ns from that mean to valid data at the block
+pin, and the block takes the rest of the period. An output budget of 4.3 ns
+leaves the chip 4.3 ns from the block pin to its capturing register, setup
+included.
 
 ================  ====================  ==========  =============  ===========  ===========================
 Interface         Pins                  Clock       Input max,     Output max,  Counted from
@@ -385,7 +424,8 @@ Resets            core_rst_n,           none        5.0 from the                
 
 The slack that the block kept inside these budgets is below, as the worst
 slack at an endpoint whose worst path starts at an input of the interface,
-or at an output of it, in the timing tables of run ``signoff_fourth_full``.
+or at an output of it. The figures are those of the timing tables of run
+``signoff_fourth_full`` on the layout of commit 4f60e44.
 
 ================  =========  ========  ========  ========  ========
 Interface         Direction  Setup ss  Setup ff  Hold ss   Hold ff
@@ -404,18 +444,27 @@ Scan, shift mode  out        27.586    30.345    1.476     0.465
 Hold is the margin that the chip must keep at the block's ports. Every
 input with a budget must hold its data until the block's mean clock arrival
 (the input minimum of 0.0 ns) at both corners. The block's own hold slack
-above that is as little as 0.086 ns (s_axi_wdata[23] at ff), so none of it
-can be lent to the chip. From the clock pin, the block needs its inputs
-held 3.338 ns at ss and 1.316 ns at ff after the core_clk edge (llr_ready),
-3.451 and 1.315 ns for snr_ready, and 3.644 and 1.476 ns after the cfg_clk
-edge for the AXI inputs (make clock-offset). A chip register that launches
-into the block meets these when its clock to output and wire delay are at
-least as long as its clock comes early against the block's mean arrival.
+above that was as little as 0.086 ns (s_axi_wdata[23] at ff) in run
+``signoff_fourth_full`` on the layout of commit 4f60e44. On the layout of
+commit 38c2383 the hand-off SDC check finds no func hold path below
+0.108 ns at ff (``make handoff``). None of that margin can be lent to the
+chip. From the clock pin, the block needs its inputs held 2.262 ns at ss
+and 0.946 ns at ff after the core_clk edge (llr_ready), 2.309 and 0.987 ns
+for snr_ready, and 2.327 and 0.982 ns after the cfg_clk edge for the AXI
+inputs (``make clock-offset`` on the layout of commit 38c2383). A chip
+register that launches into the block meets these when its clock to output
+and wire delay are at least as long as its clock comes early against the
+block's mean arrival.
 
-On outputs, the block holds its data until its mean arrival plus at least
-0.272 ns (llr_data[28] at ff). The budget counts none of that, so the
-chip's wire delay to its capturing register must cover that register's hold
-time and its skew against the mean.
+On outputs, the block held its data until its mean arrival plus at least
+0.272 ns (llr_data[28] at ff) in run ``signoff_fourth_full`` on the layout
+of commit 4f60e44. From the clock pin, the outputs of the layout of commit
+38c2383 change no earlier than 4.087 ns at ss and 1.503 ns at ff after the
+core_clk edge (llr_data), 4.621 and 1.695 ns for the SNR report, and 4.355
+and 1.585 ns after the cfg_clk edge for the AXI outputs
+(``make clock-offset``). The budget counts none of that, so the chip's wire
+delay to its capturing register must cover that register's hold time and
+its skew against the mean.
 
 6. Resets
 =========
@@ -463,7 +512,8 @@ holds the resets for 20 core_clk cycles, releases rx_rst_n, cfg_rst_n and
 core_rst_n in that order 5 core_clk cycles apart, and then resets each
 domain alone. None of the 23 control outputs was unknown in any of 442
 samples, on the RTL and on the synthesized netlist. The bench's runs
-rx_reset, core_reset and cfg_reset passed in run ``signoff_fourth_full``.
+rx_reset, core_reset and cfg_reset passed in run ``signoff_fourth_full`` on
+the layout of commit 4f60e44.
 
 6.3 First transfer after a reset
 --------------------------------
@@ -507,7 +557,7 @@ edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[5]),
 so scan_in[0] is taken at the falling edge of scan_clk and the other 15 at
 the rising edge. Lockup latches separate the clock domains on chains 0, 1
 and 2. ``make scan-sim`` shifted every chain at its length on the netlist
-of the layout of commit 4f60e44.
+of the layout of commit 38c2383.
 
 =====  ======  =======  ================  =================
 Chain  Flops   Lockups  scan_in x (um)    scan_out x (um)
@@ -569,11 +619,12 @@ points, or the block's drop figure does not apply.
 8.3 Power at the workload
 -------------------------
 
-Run ``signoff_fourth_full`` gives the power below at the typical corner
-(tt_025C_1v80) in the func mode. The activity comes from the bench's
-workload run (+test=workload, seed 1, 149.1 us of simulated time) on the
-final netlist, without cell delays, with every one of the 615,334 pins
-annotated. Glitch power is therefore left out.
+Run ``signoff_fourth_full`` gives the power below for the layout of commit
+4f60e44, at the typical corner (tt_025C_1v80) in the func mode. The
+activity comes from the bench's workload run (+test=workload, seed 1,
+149.1 us of simulated time) on the final netlist, without cell delays, with
+every one of the 615,334 pins annotated. Glitch power is therefore left
+out.
 
 ================================  ==========
 Group                             Power
@@ -596,8 +647,9 @@ signoff/touba_demod.limits.toml), so it is an estimate (section 9).
 The specification, section 18, limits the static IR drop to 3% per rail
 at the workload's power. That limit covers the whole way from the chip's
 supply to the block's cells, so the chip's grid and the block share it.
-Run ``signoff_fourth_full`` measured the block's own share with ideal
-supplies at the feed points of section 8.2, at 1.80 V.
+Run ``signoff_fourth_full`` measured the block's own share on the layout of
+commit 4f60e44, with ideal supplies at the feed points of section 8.2, at
+1.80 V.
 
 =====  ===========  ================================  ===============  ===============
 Rail   Block drop   Worst place                       Limit            Left for the
@@ -631,7 +683,11 @@ margins.
   estimates.
 * The activity comes from a run without cell delays, so glitch power is
   not included.
-* core_clk's insertion of 4.665 ns at ss is over the specification's 4.0 ns
-  (section 4.4), an open item in signoff/pending.
-* The two timers of section 4.2 differ by up to 0.24 ns on the same
-  crossing paths, and the allowed offset takes the smaller figure of each.
+* The allowed offset of section 4.2 rests on the layout's own extracted
+  parasitics. On the layout of commit 4f60e44 the sign-off run's own
+  extraction differed from them by up to 0.24 ns on the same crossing
+  paths.
+* The power of section 8.3, the drop of section 8.4 and the budget slacks of
+  section 5 come from the layout of commit 4f60e44 (run
+  ``signoff_fourth_full``), whose core_clk tree was made by the tree
+  builder, so they do not include the changes of the designed tree.
