@@ -68,6 +68,51 @@ if "scan_out" not in ports or declaration is None:
 kept = ",\n    ".join(port for port in ports if port != "scan_out")
 text = text[:header.start(1)] + kept + text[header.end(1):]
 text = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+
+# Copies of a clock gate (NAME_trunk_N) go back into the gate NAME, whose
+# output then clocks their flops. The proof can't pair a copy with the RTL,
+# so each copy must first be seen to take the gate's enable, test enable
+# and clock from the same nets as the gate, through buffers and inverters
+# of the same parity.
+instance = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)")
+cells = {}
+drivers = {}
+for match in instance.finditer(text):
+    master, name, body = match.groups()
+    pins = dict(pin.findall(body))
+    cells[name] = (master, pins, match.start(), match.end())
+    kind = re.match(r"sky130_fd_sc_hd__(clkinv|inv|clkbuf|buf|dlygate|dlymetal|clkdlybuf4s)", master)
+    if kind and "A" in pins:
+        output = pins.get("Y") or pins.get("X")
+        if output:
+            drivers[output] = (pins["A"], kind.group(1) in ("clkinv", "inv"))
+
+def root(net):
+    inverted = False
+    while net in drivers:
+        net, flip = drivers[net]
+        inverted ^= flip
+    return net, inverted
+
+removed = []
+for name, (master, pins, start, end) in cells.items():
+    found = re.match(r"(.*)_trunk_\d+$", name)
+    if not found or not master.startswith("sky130_fd_sc_hd__sdlclkp_"):
+        continue
+    original = found.group(1)
+    if original not in cells or not cells[original][0].startswith("sky130_fd_sc_hd__sdlclkp_"):
+        sys.exit("equiv: " + name + " is a copy of no clock gate")
+    for pin_name in ("GATE", "SCE", "CLK"):
+        if root(pins[pin_name]) != root(cells[original][1][pin_name]):
+            sys.exit("equiv: " + name + " takes " + pin_name + " from another net than " + original)
+    removed.append((start, end, pins["GCLK"], cells[original][1]["GCLK"]))
+for start, end, copy_net, gate_net in sorted(removed, reverse=True):
+    text = text[:start] + text[end:]
+moved = {copy_net: gate_net for start, end, copy_net, gate_net in removed}
+text = re.sub(r"\(\s*(\\\S+|[\w\[\]]+)\s*\)",
+              lambda match: "(" + moved[match.group(1)] + " )" if match.group(1) in moved else match.group(0), text)
+print("equiv: %d clock gate copies taken back into their gates" % len(removed))
 open(sys.argv[2], "w").write(text)
 PYTHON
 
