@@ -145,9 +145,10 @@ proc trunk_drive {load net} {
 # ==============================================================================
 
 # Free sinks hang on leaf inverters, a few leaves on a tap. Gated flops hang
-# on a copy of their gate each few, which takes the place of tap and leaf,
-# and the SRAM gates hang on the trunk in the same way. The gate itself
-# serves its first set of flops.
+# on a copy of their gate each few, which takes the place of the leaf, and
+# the SRAM gates hang on the trunk. A gate drives far more weakly than a
+# leaf inverter, so it takes fewer flops. The gate itself serves its first
+# set of flops.
 for {set index 0} {$index < (1 << $trunk_group_depth)} {incr index} {
     set group [dict get $trunk_groups $trunk_group_depth,$index]
     set free [lsearch -all -inline -exact -index 2 $group free]
@@ -178,7 +179,7 @@ for {set index 0} {$index < (1 << $trunk_group_depth)} {incr index} {
         set gated [lsearch -all -inline -exact -index 4 [lsearch -all -inline -exact -index 2 $group gated] $gate]
         foreach tap_points [split_by_size $gated $trunk_tap_size $trunk_tap_spread] {
             set copies {}
-            foreach gate_points [split_by_size $tap_points $trunk_leaf_size $trunk_leaf_spread] {
+            foreach gate_points [split_by_size $tap_points $trunk_gate_size $trunk_gate_spread] {
                 lassign [point_centroid $gate_points] x y
                 if {![info exists gate_used([$gate getName])]} {
                     set gate_used([$gate getName]) 1

@@ -8,7 +8,8 @@
 # are slowed, from the top down. The branch's root cell takes the smaller
 # size, or a buffer ahead of it, that brings the branch closest to the
 # tree's latest arrival without passing it, while the slews stay within
-# trunk_balance_slew. A new buffer changes the nets around it, so their
+# trunk_balance_slew, and within trunk_leaf_slew at the sinks, since
+# sign-off holds the clock pins to 150 ps at the typical corner. A new buffer changes the nets around it, so their
 # wires are estimated again before it is judged.
 proc trunk_input {inst} {
     set iterm [$inst findITerm A]
@@ -132,7 +133,7 @@ proc trunk_unpad {inst pad} {
 
 proc trunk_balance {} {
     global trunk_order trunk_sinks_below trunk_balance_tolerance trunk_balance_slew \
-        trunk_balance_rounds trunk_sizes trunk_pad_gap db
+        trunk_balance_rounds trunk_sizes trunk_pad_gap trunk_leaves trunk_leaf_slew db
     trunk_branches
     for {set round 1} {$round <= $trunk_balance_rounds} {incr round} {
         set latest [trunk_latest [lindex $trunk_order 0]]
@@ -158,10 +159,11 @@ proc trunk_balance {} {
             }
             set best ""
             set best_latest [trunk_latest $inst]
+            set slew_limit [expr {$inst in $trunk_leaves ? $trunk_leaf_slew : $trunk_balance_slew}]
             foreach size [lrange $sizes 0 [expr {[lsearch -exact $sizes $master] - 1}]] {
                 $inst swapMaster [$db findMaster $size]
                 set branch [trunk_latest $inst]
-                if {$branch <= $latest && $branch > $best_latest && [trunk_slew $inst] <= $trunk_balance_slew} {
+                if {$branch <= $latest && $branch > $best_latest && [trunk_slew $inst] <= $slew_limit} {
                     set best $size
                     set best_latest $branch
                 }

@@ -161,6 +161,8 @@ set trunk_tap_size        72
 set trunk_tap_spread      400.0
 set trunk_leaf_size       18
 set trunk_leaf_spread     120.0
+set trunk_gate_size       8
+set trunk_gate_spread     60.0
 set trunk_root_offset     8.0
 set trunk_max_wire        800.0
 set trunk_max_fanout      6
@@ -172,6 +174,7 @@ set trunk_sizes           {
 }
 set trunk_balance_tolerance 0.3
 set trunk_balance_slew    0.33
+set trunk_leaf_slew       0.20
 set trunk_balance_rounds  10
 set trunk_pad_gap         0.35
 
