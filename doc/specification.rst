@@ -806,6 +806,54 @@ After routing, the ECO evens the core_clk tree on the extracted wires by
 resizing its inverters and clock gates, towards the latest sinks and away
 from the earliest ones, and routes the resized cells again.
 
+The core_clk tree is built by design (CTS_TRUNK). Recursive bisection of
+the placed sinks, by count across the longer side, gives 64 groups. A root
+inverter beside the mux drives a trunk of clkinv_16 cells at the centroids
+of the groups at bisection depths 0, 1, 2, 4 and 6, so that every branch
+holds the same number of inverters. Below each depth-6 group, the free
+flip-flops hang on clkinv_8 leaves of at most 18 sinks within 120 um, and
+the leaves on clkinv_8 taps of at most 72 sinks within 400 um. The gated
+flip-flops of the equalizer lane hang in sets of at most 8 within 60 um on
+copies of the lane's clock gate, which drives far more weakly than a leaf.
+A clkbuf_16 tap feeds the copies, since a gate needs the clock's own
+polarity. The SRAM port gates hang on the depth-6 cells. A cell whose loads
+exceed a fanout of 6, or a wire of 800 um, is split into parts at the same
+point. Branches that end early are then slowed on the estimated wires, by a
+smaller size or a clkbuf_4 ahead of the branch, until every branch ends
+within 0.3 ns of the latest, with the slew at the sinks held to 0.20 ns. The
+tree's cells and the nets above the leaves are kept from repair.
+
+The table gives the budget of the path from the core_clk pin to the latest
+sink at ss with the 5% late derate, and the figures measured on that path
+of the ECO layout on extracted wires (make clock-report, layout of commit
+727d0e3).
+
+=====================================  =========  ==========
+Stage                                  Budget     Measured
+                                       (ns)       (ns)
+=====================================  =========  ==========
+Pin wire                               0.05       0.04
+Clock mux (mux2_8)                     0.40       0.37
+Root inverter beside the mux           0.35       0.31
+Trunk, depth 0 (centre of the core)    0.50       0.49
+Trunk, depth 1                         0.35       0.32
+Trunk, depth 2                         0.35       0.33
+Trunk, depth 4                         0.30       0.29
+Trunk, depth 6                         0.30       0.34
+Tap                                    0.25       0.48
+Clock gate copy, in place of the leaf  0.45       --
+Leaf                                   0.20       0.22
+Balance buffers and routing            0.45       0.54
+Total to the latest sink               3.50       3.72
+=====================================  =========  ==========
+
+Routing and extraction have added 0.3 to 0.6 ns to placement estimates of
+earlier trees; in the table each stage's figure holds its own wire. The
+latest branch carries one clkbuf_4 of the balance (0.54 ns), and its tap
+drives four leaves spread over a sparse group (0.139 pF, 0.48 ns), so the
+measured insertion stands 0.22 ns over the 3.5 ns aim and 0.28 ns within the
+4.0 ns limit.
+
 The rx_fclk tree is a short local tree at the west edge, with a skew at the
 capture flip-flops of at most 0.5 ns. Each lane's data delay from its pin to
 its capture flip-flop, less the clock's insertion delay there, stays within
