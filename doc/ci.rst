@@ -104,7 +104,6 @@ stage.
 Step              What it runs
 ================  ==============================================================
 signoff-layout    synthesis, every layout stage and build/flow/7_eco.gds
-signoff-full      the sign-off command in full, into build/signoff_full
 clock-report      clock trees at ss and ff
 lane-report       receive lane offsets at ss and ff
 gray-report       Gray-pointer delay and skew at ss and ff
@@ -113,4 +112,8 @@ scan-sim          scan shift through every chain of the layout netlist
 equiv             equivalence of the layout netlist with the RTL
 check-floorplan   the placed DEF against the floorplan
 route-check       section 2
+handoff           the hand-off set in build/handoff, with its manifest
+signoff-full      the sign-off command in full, into build/signoff_full, with
+                  SIGNOFF_FLAGS (--release for the release bars, --record to
+                  renew runs/signoff.csv)
 ================  ==============================================================
