@@ -14,24 +14,26 @@ Touba-DEMOD integration notes
 of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
 registers and ordering rules are in the interface document, and its
 function in the specification. The layout figures below come from the ECO
-layout of commit 38c2383 (build/flow/7_eco.def), whose core_clk tree is
-built by design (specification, section 17), through ``make eco``,
-``make handoff`` and ``make clock-offset``. The figures of sign-off
-timing, power and static drop come from the sign-off command's full run on
-the layout of commit 4f60e44 (run ``signoff_fourth_full``). The table
-gives the make target or run behind each kind of figure.
+layout of commit 727d0e3 (build/flow/7_eco.def), the layout of release 1.0,
+whose core_clk tree is built by design (specification, section 17), through
+``make eco``, ``make handoff`` and ``make clock-offset``. The figures of
+sign-off timing, power and static drop come from the sign-off command's
+full run on the layout of commit 4f60e44 (run ``signoff_fourth_full``).
+The release run ``signoff_release`` (README, section 3) will give the same
+figures for the layout of commit 727d0e3. The table gives the make target
+or run behind each kind of figure.
 
 ===========================  ==============================================
 Figures                      Made by
 ===========================  ==============================================
 pin table (doc/pins.csv)     ``make pin-table`` (scripts/pin_table.py)
 clock offset, port timing    ``make clock-offset`` (scripts/clock_offset.tcl),
-at the pins                  layout of commit 38c2383, reports in
+at the pins                  layout of commit 727d0e3, reports in
                              build/integration
 clock insertion, receive     ``make handoff`` (the reports of
 lane timing                  ``make clock-report`` and ``make lane-report``),
-                             layout of commit 38c2383
-timing model, abstract,      ``make handoff``, layout of commit 38c2383
+                             layout of commit 727d0e3
+timing model, abstract,      ``make handoff``, layout of commit 727d0e3
 hand-off SDC
 sign-off slack, power,       sign-off run ``signoff_fourth_full``, layout of
 static drop, wire length     commit 4f60e44
@@ -119,7 +121,7 @@ met2 and 0.30 um wide on met3. Positions are pin centres along the edge.
 The per-pin table, with every pin's side, layer, centre and size, is
 doc/pins.csv, which ``make pin-table`` writes from the layout's DEF. The
 pins and the outline are the same on the layouts of commits 4f60e44 and
-38c2383.
+727d0e3.
 
 ======  =====  ===  ===  =====  ========================  ===============================
 Side    Pins   In   Out  Layer  Span along the edge (um)  Groups
@@ -195,7 +197,7 @@ slack from cfg_clk to core_clk and hold slack from core_clk to cfg_clk. An
 earlier one costs hold slack from cfg_clk to core_clk and setup slack from
 core_clk to cfg_clk.
 
-``make clock-offset`` on the layout of commit 38c2383 measures the worst
+``make clock-offset`` on the layout of commit 727d0e3 measures the worst
 register-to-register path in each direction at ss and ff, on the layout's
 own extracted parasitics. The table also gives the worst crossing path in
 the timing tables of run ``signoff_fourth_full`` on the layout of commit
@@ -205,37 +207,37 @@ uncertainties of section 4.1.
 =====================  ======  =============  =============  ============  ============
 Path                   Check   ss,            ff,            ss,           ff,
                                clock-offset,  clock-offset,  sign-off,     sign-off,
-                               38c2383        38c2383        4f60e44       4f60e44
+                               727d0e3        727d0e3        4f60e44       4f60e44
 =====================  ======  =============  =============  ============  ============
-cfg_clk to core_clk    setup   0.217          6.501          0.692         6.569
-cfg_clk to core_clk    hold    0.714          0.166          1.053         0.224
-core_clk to cfg_clk    setup   3.983          7.567          2.515         7.068
-core_clk to cfg_clk    hold    1.093          0.278          1.564         0.441
+cfg_clk to core_clk    setup   0.455          6.571          0.692         6.569
+cfg_clk to core_clk    hold    0.845          0.191          1.053         0.224
+core_clk to cfg_clk    setup   3.942          7.595          2.515         7.068
+core_clk to cfg_clk    hold    1.061          0.248          1.564         0.441
 =====================  ======  =============  =============  ============  ============
 
-The worst paths run from the register file into the core's host read data,
-shadow and coefficient write registers (u_axi_regs.reg_class to
-u_core_config.host_rdata, u_axi_regs.reg_points to u_core_config.sh_point,
-u_axi_regs.host_wdata to u_core_config.coef_h_wdata), and from the core's
-status registers back to the AXI read data register
-(u_core_config.st_pilot_ptr and u_core_config.core_up to
-u_axi_regs.s_axi_rdata). None passes through an SRAM. The allowed offset
-below is taken from the clock-offset figures alone, since the sign-off
-figures belong to the earlier layout.
+The worst paths run from the register file into the core's host read data
+and shadow registers (u_axi_regs.reg_class to u_core_config.host_rdata,
+u_axi_regs.reg_points to u_core_config.sh_point), and from the core's
+status and host read data registers back to the AXI read data register
+(u_core_config.st_pilot_ptr, u_core_config.core_up and
+u_core_config.host_rdata to u_axi_regs.s_axi_rdata). None passes through an
+SRAM. The allowed offset below is taken from the clock-offset figures
+alone, since the sign-off figures belong to the earlier layout.
 
 =============================================  ========  ========  ========
 Offset of the cfg_clk edge against core_clk's  ss        ff        Both
 =============================================  ========  ========  ========
-cfg_clk later, at most                         0.217 ns  0.278 ns  0.217 ns
-cfg_clk earlier, at most                       0.714 ns  0.166 ns  0.166 ns
+cfg_clk later, at most                         0.455 ns  0.248 ns  0.248 ns
+cfg_clk earlier, at most                       0.845 ns  0.191 ns  0.191 ns
 =============================================  ========  ========  ========
 
 The chip must therefore hold the cfg_clk rising edge at its pin between
-0.166 ns before and 0.217 ns after the core_clk rising edge at its pin, at
-both corners. The later bound is the setup check from cfg_clk to core_clk
-at ss, and the earlier bound is the hold check in the same direction at
-ff. Both are met most easily by deriving the two clocks from one source and
-routing them as a matched pair to the adjacent pins of section 3.2.
+0.191 ns before and 0.248 ns after the core_clk rising edge at its pin, at
+both corners. Both bounds are hold checks at ff. The later bound is the
+hold check from core_clk to cfg_clk, and the earlier bound is the hold
+check from cfg_clk to core_clk. Both are met most easily by deriving the
+two clocks from one source and routing them as a matched pair to the
+adjacent pins of section 3.2.
 
 4.3 Receive window
 ------------------
@@ -243,7 +245,7 @@ routing them as a matched pair to the adjacent pins of section 3.2.
 The front end launches a symbol on every rx_fclk edge, and the symbol is
 valid at the block pins from 2.0 ns before to 2.0 ns after the next edge,
 which samples it (the specification, section 4). The block needs less than
-that window. The lane report of the layout of commit 38c2383
+that window. The lane report of the layout of commit 727d0e3
 (``make handoff``, as ``make lane-report`` writes it) gives the worst lane
 slack against that 2.0 ns window, so the window that the block needs at its
 pins is 2.0 ns less the slack on each side.
@@ -252,18 +254,17 @@ pins is 2.0 ns less the slack on each side.
 Corner  Worst setup slack           Worst hold slack            Valid before the  Valid after the
                                                                 edge, needed      edge, needed
 ======  ==========================  ==========================  ================  ================
-ss      1.196 ns (rx_i[0], falling  1.303 ns (rx_i[2], falling  0.804 ns          0.697 ns
-        edge capture)               edge capture)
-ff      1.610 ns (rx_i[0] and       1.726 ns (rx_i[2], falling  0.390 ns          0.274 ns
-        rx_valid, falling edge      edge capture)
-        capture)
+ss      1.183 ns (rx_valid,         1.335 ns (rx_i[2], falling  0.817 ns          0.665 ns
+        falling edge capture)       edge capture)
+ff      1.606 ns (rx_valid,         1.740 ns (rx_i[2], falling  0.394 ns          0.260 ns
+        falling edge capture)       edge capture)
 ======  ==========================  ==========================  ================  ================
 
 Between the package pins and the block pins, the chip may therefore shift
-any lane against rx_fclk by at most 1.196 ns later or 1.303 ns earlier, on
+any lane against rx_fclk by at most 1.183 ns later or 1.335 ns earlier, on
 either edge, out of the 2.0 ns window that the front end guarantees. The
 data delay inside the block less the clock's insertion lies between
--0.800 and -0.233 ns at ss and between -0.291 and -0.046 ns at ff, within
+-0.775 and -0.217 ns at ss and between -0.296 and -0.041 ns at ff, within
 the -1.0 to +0.7 ns of the specification, section 17. rx_fclk is
 asynchronous to the other clocks, so its phase against them does not
 matter.
@@ -275,8 +276,8 @@ The core_clk tree is built by design (the specification, section 17). A
 root inverter stands beside the clock mux, next to the core_clk pin at the
 south edge, and drives a trunk of inverters at the centroids of groups of
 sinks of equal count. Taps and leaves of bounded count, and copies of the
-equalizer lane's clock gate for its gated flip-flops, end every branch
-after the same number of inverters.
+equalizer lane's clock gate for at most 8 of its gated flip-flops each, end
+every branch after the same number of inverters.
 
 The block's reports count clock arrival from an ideal edge at the source,
 through the driving cell that the constraints put on every input
@@ -286,26 +287,26 @@ to the first cell on the clock net as 0.034 to 0.037 ns at ss and 0.013 to
 0.067 ns for cfg_clk. The difference follows the pins' load, 0.008 pF on
 core_clk and 0.043 pF on cfg_clk in the timing model. The insertion figures
 below are the late latencies of the clock report on the layout of commit
-38c2383 (``make handoff``), for the earliest and the latest sink and for
+727d0e3 (``make handoff``), for the earliest and the latest sink and for
 the registers on each interface's port paths.
 
 =========  ======  ======================================  ===========================
 Clock      Corner  Late latency, earliest to latest sink   Port registers, mean
                                                            (earliest to latest)
 =========  ======  ======================================  ===========================
-core_clk   ss      3.227 to 3.772 ns (18,683 flops and     LLR 3.389 (3.308 to 3.516),
-                   26 SRAM clock pins)                     SNR 3.476 (3.372 to 3.612)
-core_clk   ff      1.222 to 1.427 ns                       LLR 1.292 (1.247 to 1.321),
-                                                           SNR 1.325 (1.287 to 1.383)
-cfg_clk    ss                                              AXI 3.391 (3.346 to 3.406)
-cfg_clk    ff                                              AXI 1.287 (1.271 to 1.291)
-rx_fclk    ss      2.122 to 2.168 ns (56 capture flops)
-rx_fclk    ff      0.757 to 0.785 ns
+core_clk   ss      3.220 to 3.718 ns (18,683 flops and     LLR 3.390 (3.293 to 3.427),
+                   26 SRAM clock pins)                     SNR 3.415 (3.297 to 3.531)
+core_clk   ff      1.213 to 1.433 ns                       LLR 1.295 (1.244 to 1.313),
+                                                           SNR 1.290 (1.245 to 1.341)
+cfg_clk    ss                                              AXI 3.329 (3.295 to 3.363)
+cfg_clk    ff                                              AXI 1.257 (1.243 to 1.269)
+rx_fclk    ss      2.135 to 2.179 ns (56 capture flops)
+rx_fclk    ff      0.760 to 0.783 ns
 =========  ======  ======================================  ===========================
 
-The SRAM clock pins lie between 3.335 and 3.639 ns at ss and between 1.259
-and 1.357 ns at ff. The core_clk insertion of 3.772 ns at ss is within the
-4.0 ns of the specification, section 17, and the skew of 0.545 ns within
+The SRAM clock pins lie between 3.275 and 3.576 ns at ss and between 1.224
+and 1.332 ns at ff. The core_clk insertion of 3.718 ns at ss is within the
+4.0 ns of the specification, section 17, and the skew of 0.498 ns within
 its 0.6 ns.
 
 The chip's tree sees each of the core_clk and cfg_clk pins as one sink. The
@@ -313,8 +314,8 @@ port budgets of section 5 count from the mean clock arrival at the block's
 registers, and the registers on every interface's port paths stand within
 0.25 ns of their own mean. The chip's registers that exchange data with the
 block should therefore be clocked at the port registers' latency less the
-driving cell, which is 3.35 ns (LLR), 3.44 ns (SNR) and 3.24 ns (AXI) at
-ss, and 1.28, 1.31 and 1.22 ns at ff.
+driving cell, which is 3.35 ns (LLR), 3.38 ns (SNR) and 3.17 ns (AXI) at
+ss, and 1.28, 1.28 and 1.19 ns at ff.
 
 4.5 Timing model against the block's timing
 -------------------------------------------
@@ -330,22 +331,22 @@ capacitance (core_clk 0.061 ns at ss and 0.025 ns at ff, rx_fclk 0.299 and
 Clock      Corner  Model, earliest and    Block, earliest and    Block less
                    latest (ns)            latest (ns)            model (ns)
 =========  ======  =====================  =====================  ===============
-core_clk   ss      3.039, 3.557           3.227, 3.772           +0.188, +0.215
-core_clk   ff      1.150, 1.345           1.222, 1.427           +0.072, +0.082
-rx_fclk    ss      1.606, 1.897           2.122, 2.168           +0.516, +0.271
-rx_fclk    ff      0.575, 0.684           0.757, 0.785           +0.182, +0.101
+core_clk   ss      3.032, 3.506           3.220, 3.718           +0.188, +0.212
+core_clk   ff      1.142, 1.351           1.213, 1.433           +0.071, +0.082
+rx_fclk    ss      1.614, 1.902           2.135, 2.179           +0.521, +0.277
+rx_fclk    ff      0.578, 0.688           0.760, 0.783           +0.182, +0.095
 =========  ======  =====================  =====================  ===============
 
 The model gives the nominal delay from the pin, and the block's reports add
 the driving cell and the 5% late derate of the constraints. For core_clk
-this accounts for the whole difference, since 3.557 x 1.05 + 0.037 = 3.772
-ns at ss and 1.345 x 1.05 + 0.015 = 1.427 ns at ff. The rx_fclk rows
-compare all of rx_fclk's registers in the model with the capture flops
-alone in the report, so their earliest figures differ by more. cfg_clk's
-model range is 2.969 to 3.098 ns at ss and 1.114 to 1.168 ns at ff. The
-model's minimum period of core_clk is 9.607 ns at ss, 0.008 ns under the
-period of 9.615 ns, the same margin as the worst func setup slack that the
-hand-off SDC check reads at ss.
+this accounts for the whole difference, since 3.506 x 1.05 + 0.037 = 3.718
+ns at ss, and 1.351 x 1.05 + 0.015 = 1.434 ns at ff against the 1.433 ns of
+the report. The rx_fclk rows compare all of rx_fclk's registers in the
+model with the capture flops alone in the report, so their earliest figures
+differ by more. cfg_clk's model range is 2.940 to 3.082 ns at ss and 1.099
+to 1.159 ns at ff. The model's minimum period of core_clk is 9.571 ns at
+ss, 0.044 ns under the period of 9.615 ns, the same margin as the worst
+func setup slack that the hand-off SDC check reads at ss.
 
 The port arcs of the model are compared below with the same figures from
 the flat timing of the layout, which ``make clock-offset`` gives for the
@@ -359,27 +360,26 @@ load on outputs.
 Interface  Figure               Worst pin                 ss      ss      ss      ff      ff      ff
                                                           model   block   diff.   model   block   diff.
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
-East       input setup          llr_ready                 0.891   1.185   +0.294  0.081   0.379   +0.298
-East       input hold           llr_ready                 2.207   2.262   +0.055  0.894   0.946   +0.052
-East       clock to out, max    llr_data[2] (ss),         4.857   5.104   +0.247  1.765   1.856   +0.091
-                                llr_data[9] (ff)
-East       clock to out, min    llr_data[28] (ss),        4.293   4.087   -0.206  1.577   1.503   -0.074
-                                llr_data[18] (ff)
-North      input setup          snr_ready                 1.829   2.129   +0.300  0.382   0.682   +0.300
-North      input hold           snr_ready                 2.259   2.309   +0.050  0.938   0.987   +0.049
-North      clock to out, max    snr_data[9]               7.459   7.861   +0.402  2.623   2.766   +0.143
-North      clock to out, min    snr_valid                 4.858   4.621   -0.237  1.782   1.695   -0.087
-AXI        input setup          s_axi_awvalid             0.462   0.850   +0.388  -0.031  0.365   +0.396
-AXI        input hold           s_axi_wdata[23]           2.278   2.327   +0.049  0.933   0.982   +0.049
-AXI        clock to out, max    s_axi_bvalid              5.553   5.840   +0.287  1.995   2.099   +0.104
-AXI        clock to out, min    s_axi_rdata[11]           4.509   4.355   -0.154  1.640   1.585   -0.055
+East       input setup          llr_ready                 1.032   1.325   +0.293  0.169   0.467   +0.298
+East       input hold           llr_ready                 2.403   2.452   +0.049  0.962   1.012   +0.050
+East       clock to out, max    llr_data[9]               4.888   5.139   +0.251  1.775   1.867   +0.092
+East       clock to out, min    llr_data[24]              4.306   4.104   -0.202  1.589   1.512   -0.077
+North      input setup          snr_ready                 1.835   2.134   +0.299  0.405   0.705   +0.300
+North      input hold           snr_ready                 2.357   2.408   +0.051  0.928   0.978   +0.050
+North      clock to out, max    snr_data[9]               7.363   7.760   +0.397  2.577   2.717   +0.140
+North      clock to out, min    snr_valid                 4.721   4.492   -0.229  1.714   1.631   -0.083
+AXI        input setup          s_axi_wvalid              0.597   0.998   +0.401  0.046   0.447   +0.401
+AXI        input hold           s_axi_wdata[23]           2.264   2.312   +0.048  0.912   0.961   +0.049
+AXI        clock to out, max    s_axi_bvalid              5.586   5.867   +0.281  1.991   2.091   +0.100
+AXI        clock to out, min    s_axi_rdata[11] (ss),     4.423   4.278   -0.145  1.606   1.543   -0.063
+                                s_axi_rdata[9] (ff)
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
 
 The setup and hold arcs differ by the clock uncertainty, which the model
 leaves out (0.3 ns of setup on core_clk, 0.4 ns on cfg_clk and 0.05 ns of
 hold). The clock-to-output arcs are nominal in the model and differ by the
-5% derate, late or early, within 0.08 ns (4.857 x 1.05 = 5.100 ns against
-5.104 ns). The chip's timer comes to the block's own figures when it gives
+5% derate, late or early, within 0.08 ns (4.888 x 1.05 = 5.132 ns against
+5.139 ns). The chip's timer comes to the block's own figures when it gives
 core_clk and cfg_clk at least the uncertainties of section 4.1 and derates
 the block's instance by 5%, as the block's constraints do. Without them the
 model is optimistic by the differences in the table. The models cover the
@@ -394,10 +394,10 @@ For the synchronous interfaces a budget counts from the mean clock arrival
 at the block's registers (section 4.4). The constraints take it from the
 sign-off command's helper (at_mean_arrival), which refers each budget to
 the register nearest that mean at every corner. On the layout of commit
-38c2383 the hand-off SDC (``make handoff``) names the registers found at
-ss, gen_lane[0].u_eq_lane.gen_metric[1].u_metric.point[9] for core_clk,
-u_axi_regs.reg_points[863] for cfg_clk and
-u_pilot_estimator.u_power.sum_square[0][5] for scan_clk. An input budget
+727d0e3 the hand-off SDC (``make handoff``) names the registers found at
+ss, u_pilot_estimator.u_power.low_square[5][11] for core_clk,
+u_axi_regs.reg_points[889] for cfg_clk and
+gen_lane[0].u_eq_lane.u_min.odd_2[19] for scan_clk. An input budget
 of 4.3 ns gives the chip 4.3 ns from that mean to valid data at the block
 pin, and the block takes the rest of the period. An output budget of 4.3 ns
 leaves the chip 4.3 ns from the block pin to its capturing register, setup
@@ -446,12 +446,12 @@ input with a budget must hold its data until the block's mean clock arrival
 (the input minimum of 0.0 ns) at both corners. The block's own hold slack
 above that was as little as 0.086 ns (s_axi_wdata[23] at ff) in run
 ``signoff_fourth_full`` on the layout of commit 4f60e44. On the layout of
-commit 38c2383 the hand-off SDC check finds no func hold path below
-0.108 ns at ff (``make handoff``). None of that margin can be lent to the
-chip. From the clock pin, the block needs its inputs held 2.262 ns at ss
-and 0.946 ns at ff after the core_clk edge (llr_ready), 2.309 and 0.987 ns
-for snr_ready, and 2.327 and 0.982 ns after the cfg_clk edge for the AXI
-inputs (``make clock-offset`` on the layout of commit 38c2383). A chip
+commit 727d0e3 the hand-off SDC check finds no func hold path below
+0.104 ns at ff (``make handoff``). None of that margin can be lent to the
+chip. From the clock pin, the block needs its inputs held 2.452 ns at ss
+and 1.012 ns at ff after the core_clk edge (llr_ready), 2.408 and 0.978 ns
+for snr_ready, and 2.312 and 0.961 ns after the cfg_clk edge for the AXI
+inputs (``make clock-offset`` on the layout of commit 727d0e3). A chip
 register that launches into the block meets these when its clock to output
 and wire delay are at least as long as its clock comes early against the
 block's mean arrival.
@@ -459,9 +459,9 @@ block's mean arrival.
 On outputs, the block held its data until its mean arrival plus at least
 0.272 ns (llr_data[28] at ff) in run ``signoff_fourth_full`` on the layout
 of commit 4f60e44. From the clock pin, the outputs of the layout of commit
-38c2383 change no earlier than 4.087 ns at ss and 1.503 ns at ff after the
-core_clk edge (llr_data), 4.621 and 1.695 ns for the SNR report, and 4.355
-and 1.585 ns after the cfg_clk edge for the AXI outputs
+727d0e3 change no earlier than 4.104 ns at ss and 1.512 ns at ff after the
+core_clk edge (llr_data), 4.492 and 1.631 ns for the SNR report, and 4.278
+and 1.543 ns after the cfg_clk edge for the AXI outputs
 (``make clock-offset``). The budget counts none of that, so the chip's wire
 delay to its capturing register must cover that register's hold time and
 its skew against the mean.
@@ -557,7 +557,7 @@ edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[5]),
 so scan_in[0] is taken at the falling edge of scan_clk and the other 15 at
 the rising edge. Lockup latches separate the clock domains on chains 0, 1
 and 2. ``make scan-sim`` shifted every chain at its length on the netlist
-of the layout of commit 38c2383.
+of the layout of commit 727d0e3.
 
 =====  ======  =======  ================  =================
 Chain  Flops   Lockups  scan_in x (um)    scan_out x (um)

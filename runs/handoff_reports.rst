@@ -6,13 +6,14 @@ Hand-off reports of the ECO layout
 ======
 
 ``make handoff`` built the hand-off set in build/handoff from the ECO
-layout of commit 38c2383 (``make eco``), whose core_clk tree is built by
-design (CTS_TRUNK=1, the specification, section 17). The layout that
-passed sign-off in run ``signoff_fourth_full`` was that of commit 4f60e44,
-with the tree builder's core_clk tree. The clock, lane and Gray-pointer
-reports were run again for the hand-off on 7_eco.def, with the parasitics
-extracted at each corner (7_eco_slow.spef at ss, 7_eco_fast.spef at ff).
-They match byte for byte the reports that ``make clock-report``,
+layout of commit 727d0e3 (``make eco``), the layout of release 1.0. Its
+core_clk tree is built by design (CTS_TRUNK=1, the specification, section
+17), with copies of the lane's clock gate for at most 8 flip-flops each.
+The layout that passed sign-off in run ``signoff_fourth_full`` was that of
+commit 4f60e44, with the tree builder's core_clk tree. The clock, lane and
+Gray-pointer reports were run again for the hand-off on 7_eco.def, with the
+parasitics extracted at each corner (7_eco_slow.spef at ss, 7_eco_fast.spef
+at ff). They match byte for byte the reports that ``make clock-report``,
 ``make lane-report`` and ``make gray-report`` wrote on the same layout. The
 manifest (build/handoff/MANIFEST.txt) gives PASS for all six reports and
 all five checks. The lines below are excerpts of build/handoff/reports.
@@ -21,20 +22,20 @@ The main figures are compared below with those of the hand-off on the
 layout of commit 4f60e44.
 
 ========================================  ===========  ===========
-Figure (ns)                               4f60e44      38c2383
+Figure (ns)                               4f60e44      727d0e3
 ========================================  ===========  ===========
-core_clk insertion, ss                    4.665        3.772
-core_clk skew, ss                         0.476        0.545
-core_clk insertion, ff                    1.757        1.427
-Worst lane setup slack, ss                1.168        1.196
-Worst lane hold slack, ss                 1.287        1.303
-Read pointer delay, ss                    2.124        3.041
-func setup slack, ss (hand-off SDC)       0.082        0.008
-func hold slack, ff (hand-off SDC)        0.088        0.108
-shift hold slack, ff (hand-off SDC)       0.113        0.093
+core_clk insertion, ss                    4.665        3.718
+core_clk skew, ss                         0.476        0.498
+core_clk insertion, ff                    1.757        1.433
+Worst lane setup slack, ss                1.168        1.183
+Worst lane hold slack, ss                 1.287        1.335
+Read pointer delay, ss                    2.124        2.872
+func setup slack, ss (hand-off SDC)       0.082        0.044
+func hold slack, ff (hand-off SDC)        0.088        0.104
+shift hold slack, ff (hand-off SDC)       0.113        0.099
 ========================================  ===========  ===========
 
-The read pointer's delay grew by 0.917 ns and stays under a sixth of its
+The read pointer's delay grew by 0.748 ns and stays under a sixth of its
 19.7 ns bound.
 
 2. Clock report
@@ -42,7 +43,7 @@ The read pointer's delay grew by 0.917 ns and stays under a sixth of its
 
 Every figure of the report passes at both corners. The core_clk insertion
 at ss, which read 4.665 ns against the 4.0 ns limit on the layout of commit
-4f60e44, is 3.772 ns with the designed tree, at a skew of 0.545 ns against
+4f60e44, is 3.718 ns with the designed tree, at a skew of 0.498 ns against
 0.60 ns.
 
 ::
@@ -52,20 +53,20 @@ at ss, which read 4.665 ns against the 4.0 ns limit on the layout of commit
      flop clock pins                     18683
        of which behind clock gates        4409
      SRAM clock pins                        26
-     insertion, latest sink              3.772 ns  u_symbol_buffer.write_enable[6]$_DFF_PP0_/CLK
-     earliest sink                       3.227 ns  u_wiener_interp.u_window.estimate[18]$_DFFE_PP_/CLK
-     SRAM clock pins, earliest           3.335 ns
-     SRAM clock pins, latest             3.639 ns
-     skew                                0.545 ns  (limit 0.60)
+     insertion, latest sink              3.718 ns  u_core_config.sh_energy[259]$_DFFE_PP0P_/CLK
+     earliest sink                       3.220 ns  u_wiener_interp.u_window.estimate[520]$_DFFE_PP_/CLK
+     SRAM clock pins, earliest           3.275 ns
+     SRAM clock pins, latest             3.576 ns
+     skew                                0.498 ns  (limit 0.60)
    rx_fclk
      capture flops                          56
-     insertion at the capture flops      2.122 to 2.168 ns
-     skew                                0.045 ns  (limit 0.50)
+     insertion at the capture flops      2.135 to 2.179 ns
+     skew                                0.044 ns  (limit 0.50)
    registers on port paths
      interface  registers      mean  earliest    latest
-     east              45     3.389     3.308     3.516
-     snr               55     3.476     3.372     3.612
-     axi              106     3.391     3.346     3.406
+     east              45     3.390     3.293     3.427
+     snr               55     3.415     3.297     3.531
+     axi              106     3.329     3.295     3.363
    PASS
 
    Clock report, corner ff, 7_eco.def, parasitics extracted, 7_eco_fast.spef
@@ -73,43 +74,44 @@ at ss, which read 4.665 ns against the 4.0 ns limit on the layout of commit
      flop clock pins                     18683
        of which behind clock gates        4409
      SRAM clock pins                        26
-     insertion, latest sink              1.427 ns  u_symbol_buffer.write_enable[6]$_DFF_PP0_/CLK
-     earliest sink                       1.222 ns  gen_lane[0].u_eq_lane.gen_metric[13].u_metric.cross_q[16]$_DFF_P_/CLK
-     SRAM clock pins, earliest           1.259 ns
-     SRAM clock pins, latest             1.357 ns
-     skew                                0.205 ns  (limit 0.60)
+     insertion, latest sink              1.433 ns  u_core_config.sh_energy[259]$_DFFE_PP0P_/CLK
+     earliest sink                       1.213 ns  gen_lane[0].u_eq_lane.gen_metric[10].u_metric.gain_low[6]$_DFF_P_/CLK
+     SRAM clock pins, earliest           1.224 ns
+     SRAM clock pins, latest             1.332 ns
+     skew                                0.219 ns  (limit 0.60)
    rx_fclk
      capture flops                          56
-     insertion at the capture flops      0.757 to 0.785 ns
-     skew                                0.028 ns  (limit 0.50)
+     insertion at the capture flops      0.760 to 0.783 ns
+     skew                                0.024 ns  (limit 0.50)
    registers on port paths
      interface  registers      mean  earliest    latest
-     east              45     1.292     1.247     1.321
-     snr               55     1.325     1.287     1.383
-     axi              106     1.287     1.271     1.291
+     east              45     1.295     1.244     1.313
+     snr               55     1.290     1.245     1.341
+     axi              106     1.257     1.243     1.269
    PASS
 
 3. Receive lanes
 ================
 
-The rows are the lanes with the least setup slack (rx_i[0], falling edge)
+The rows are the lanes with the least setup slack (rx_valid, falling edge)
 and the least hold slack (rx_i[2], falling edge) at ss, shown at both
-corners. The offsets stay inside the window of -1.0 to +0.7 ns.
+corners, and the same two are the worst at ff. The offsets stay inside the
+window of -1.0 to +0.7 ns.
 
 ::
 
    Receive lane report, corner ss, 7_eco.def, parasitics extracted, 7_eco_slow.spef
    lane         edge    setup    hold  data max  data min clk early  clk late  off max  off min
-   rx_i[0]      fall    1.196   1.498     1.689     1.485     1.944     2.148   -0.255   -0.663
-   rx_i[2]      fall    1.287   1.303     1.568     1.367     1.961     2.167   -0.392   -0.800
-   offset window -1.0 to +0.7 ns, measured -0.800 (rx_i[2] fall) to -0.233 (rx_i[0] rise)
+   rx_i[2]      fall    1.340   1.335     1.588     1.403     1.970     2.178   -0.383   -0.775
+   rx_valid     fall    1.183   1.504     1.729     1.519     1.961     2.168   -0.232   -0.649
+   offset window -1.0 to +0.7 ns, measured -0.775 (rx_i[2] fall) to -0.217 (rx_valid rise)
    PASS
 
    Receive lane report, corner ff, 7_eco.def, parasitics extracted, 7_eco_fast.spef
    lane         edge    setup    hold  data max  data min clk early  clk late  off max  off min
-   rx_i[0]      fall    1.610   1.800     0.639     0.519     0.686     0.758   -0.046   -0.239
-   rx_i[2]      fall    1.649   1.726     0.570     0.493     0.692     0.765   -0.122   -0.272
-   offset window -1.0 to +0.7 ns, measured -0.291 (rx_q[3] rise) to -0.046 (rx_i[0] fall)
+   rx_i[2]      fall    1.662   1.740     0.597     0.490     0.696     0.769   -0.099   -0.278
+   rx_valid     fall    1.606   1.801     0.651     0.530     0.692     0.764   -0.041   -0.234
+   offset window -1.0 to +0.7 ns, measured -0.296 (rx_q[9] rise) to -0.041 (rx_valid fall)
    PASS
 
 4. Gray pointers
@@ -122,18 +124,18 @@ corners, and no clock group or setup false path removes a bound.
 
    Gray pointer bound report, corner ss, 7_eco.def, parasitics extracted, 7_eco_slow.spef
    pointer            delay     bound      skew     bound
-   write pointer      1.241       9.3     0.859      19.2
-   read pointer       3.041      19.7     1.352      18.4
-   drop counter       0.805      19.2     0.731      19.2
+   write pointer      1.217       9.3     0.858      19.2
+   read pointer       2.872      19.7     1.216      18.4
+   drop counter       0.807      19.2     0.715      19.2
    clock groups as read: 0
    false paths on the setup side as read: 0
    PASS
 
    Gray pointer bound report, corner ff, 7_eco.def, parasitics extracted, 7_eco_fast.spef
    pointer            delay     bound      skew     bound
-   write pointer      0.385       9.3     0.301      19.2
-   read pointer       1.004      19.7     0.425      18.4
-   drop counter       0.250      19.2     0.258      19.2
+   write pointer      0.376       9.3     0.309      19.2
+   read pointer       0.953      19.7     0.363      18.4
+   drop counter       0.251      19.2     0.255      19.2
    clock groups as read: 0
    false paths on the setup side as read: 0
    PASS
@@ -146,27 +148,29 @@ Liberty of the corner, the SRAM Liberty copies and the hand-off SPEF
 (scripts/check_handoff_sdc.tcl). Both files are plain SDC, and neither
 read gave a message. The worst slacks are below, with the endpoint of each.
 
-=====  ======  ==========  ==========================================================
+=====  ======  ==========  ========================================================================
 Mode   Corner  Slack (ns)  Worst endpoint
-=====  ======  ==========  ==========================================================
-func   ss      0.008       setup, u_pilot_estimator.rec_est[125]$_DFFE_PP_/D
-func   ss      0.539       hold, gen_lane[0].u_eq_lane.u_min.min_zero[157]$_DFF_P_/D
-func   ff      1.610       setup, u_rx_capture.fall_q[0]$_DFF_NP0_/D
-func   ff      0.108       hold, gen_lane[0].u_eq_lane.u_min.min_zero[157]$_DFF_P_/D
-shift  ss      2.983       setup, u_snr_reporter.snr_lost[15]$_DFFE_PP0P_/D
-shift  ss      0.515       hold, u_wiener_interp.u_window.estimate[1204]$_DFFE_PP_/SCD
-shift  ff      6.421       setup, u_snr_reporter.snr_lost[15]$_DFFE_PP0P_/D
-shift  ff      0.093       hold, u_snr_reporter.r2_noise_msb[2]$_DFF_P_/SCD
-=====  ======  ==========  ==========================================================
+=====  ======  ==========  ========================================================================
+func   ss      0.044       setup, gen_lane[0].u_eq_lane.gen_metric[4].u_metric.cross_q[22]$_DFF_P_/D
+func   ss      0.528       hold (removal), u_rx_capture.rise_q[5]$_DFF_PP0_/RESET_B
+func   ff      1.606       setup, u_rx_capture.fall_q[24]$_DFF_NP0_/D
+func   ff      0.104       hold, u_wiener_interp.u_loader.tag_stage2[3]$_DFF_PP0_/D
+shift  ss      3.052       setup, u_snr_reporter.snr_lost[15]$_DFFE_PP0P_/D
+shift  ss      0.477       hold, u_pilot_estimator.r1_pilot[63]$_DFF_P_/SCD
+shift  ff      6.435       setup, u_snr_reporter.snr_lost[7]$_DFFE_PP0P_/D
+shift  ff      0.099       hold, u_pilot_estimator.r1_pilot[63]$_DFF_P_/SCD
+=====  ======  ==========  ========================================================================
 
 The func setup figure at ss and the shift hold figure at ff equal the ECO
-stage's own timing summary (setup 0.008 ns, hold 0.093 ns). The func setup
-figure at ff is the capture of rx_i[0] at the falling edge, the same
-1.610 ns as the lane report.
+stage's own timing summary (setup 0.044 ns, hold 0.099 ns). The func setup
+figure at ff is the capture of rx_valid at the falling edge (bit 24 of the
+capture register), the same 1.606 ns as the lane report.
 
 The slacks of run ``signoff_fourth_full`` belong to the layout of commit
 4f60e44. They are given below for scale only, next to the hand-off SDC's
-figures on that layout, and check none of the figures above.
+figures on that layout, and check none of the figures above. The release
+run ``signoff_release`` (README, section 3) will give the sign-off slacks
+of the layout of commit 727d0e3.
 
 =====  ======  ============  ============  ============  ============
 Mode   Corner  Hand-off      Hand-off      Sign-off      Sign-off
@@ -180,12 +184,12 @@ shift  ff      6.469         0.113         6.456         0.099
 
 Port budgets count from the register nearest the mean clock arrival. The
 hand-off SDC names the one found on the extracted wires at ss, which on
-this layout is gen_lane[0].u_eq_lane.gen_metric[1].u_metric.point[9] for
-core_clk, u_axi_regs.reg_points[863] for cfg_clk and
-u_pilot_estimator.u_power.sum_square[0][5] for scan_clk. Sign-off chooses
-one for each corner on its own extraction. On the layout of commit 4f60e44
-the two choices differed in clock latency by at most 0.020 ns at ss and
-0.010 ns at ff.
+this layout is u_pilot_estimator.u_power.low_square[5][11] for core_clk,
+u_axi_regs.reg_points[889] for cfg_clk and
+gen_lane[0].u_eq_lane.u_min.odd_2[19] for scan_clk. Sign-off chooses one
+for each corner on its own extraction. On the layout of commit 4f60e44 the
+two choices differed in clock latency by at most 0.020 ns at ss and 0.010
+ns at ff.
 
 6. Checks seen to fail
 ======================
