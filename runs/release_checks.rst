@@ -34,5 +34,4 @@ clock gate), which the smaller copies of run 8 cured. Its setup slack was
 +0.030 ns, against +0.097 ns here.
 
 The scan_clk port skew in shift at ss, 1.163 ns against 1.2 ns, is the
-narrowest margin of the clocks check. It was not measured on the previous
-layout's run, whose figures the command did not keep.
+narrowest margin of the clocks check.
