@@ -398,8 +398,9 @@ signoff:
 signoff-layout:
 	$(MAKE) --no-print-directory $(FLOW_DIR)/7_eco.gds
 
-# SIGNOFF_FLAGS takes --release for the release bars, and --record to renew
-# runs/signoff.csv
+# SIGNOFF_FLAGS takes --release for the release bars, or --record to renew
+# runs/signoff.csv; the command refuses the two together, since a release
+# compares its figures with the record
 SIGNOFF_FLAGS ?=
 
 signoff-full:

@@ -114,6 +114,6 @@ check-floorplan   the placed DEF against the floorplan
 route-check       section 2
 handoff           the hand-off set in build/handoff, with its manifest
 signoff-full      the sign-off command in full, into build/signoff_full, with
-                  SIGNOFF_FLAGS (--release for the release bars, --record to
-                  renew runs/signoff.csv)
+                  SIGNOFF_FLAGS (--release for the release bars, or --record
+                  to renew runs/signoff.csv, never both)
 ================  ==============================================================
