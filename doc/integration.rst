@@ -619,26 +619,28 @@ points, or the block's drop figure does not apply.
 8.3 Power at the workload
 -------------------------
 
-Run ``signoff_fourth_full`` gives the power below for the layout of commit
-4f60e44, at the typical corner (tt_025C_1v80) in the func mode. The
-activity comes from the bench's workload run (+test=workload, seed 1,
-149.1 us of simulated time) on the final netlist, without cell delays, with
-every one of the 615,334 pins annotated. Glitch power is therefore left
-out.
+The sign-off command gives the power below for the release layout (commit
+727d0e3), at the typical corner (tt_025C_1v80) in the func mode (run
+``signoff_record``; the release run ``signoff_release`` measured the same
+326.8 mW). The activity comes from the bench's workload run
+(+test=workload) on the final netlist, without cell delays, with every one
+of the 622,672 pins annotated. Glitch power is therefore left out.
 
 ================================  ==========
 Group                             Power
 ================================  ==========
-Clock trees                       43.3 mW
+Clock trees                       65.3 mW
 Sequential cells                  79.4 mW
 Combinational cells               48.5 mW
 SRAM macros                       133.6 mW
-Total                             304.9 mW
+Total                             326.8 mW
 of which leakage                  0.19 mW
 ================================  ==========
 
-The SRAM figure rests on the kit's typical view and on 10 mW assumed for
-each of the 13 macros (the [power] section of
+The designed core_clk tree takes 22 mW more than the tree builder's did
+(43.3 mW on the layout of commit 4f60e44), for its balance buffers and the
+copies of the lane's clock gate. The SRAM figure rests on the kit's typical
+view and on 10 mW assumed for each of the 13 macros (the [power] section of
 signoff/touba_demod.limits.toml), so it is an estimate (section 9).
 
 8.4 Static drop budget
@@ -647,23 +649,23 @@ signoff/touba_demod.limits.toml), so it is an estimate (section 9).
 The specification, section 18, limits the static IR drop to 3% per rail
 at the workload's power. That limit covers the whole way from the chip's
 supply to the block's cells, so the chip's grid and the block share it.
-Run ``signoff_fourth_full`` measured the block's own share on the layout of
-commit 4f60e44, with ideal supplies at the feed points of section 8.2, at
-1.80 V.
+The release run ``signoff_release`` measured the block's own share on the
+release layout, with ideal supplies at the feed points of section 8.2, at
+1.80 V and 327 mW.
 
-=====  ===========  ================================  ===============  ===============
-Rail   Block drop   Worst place                       Limit            Left for the
-                                                                       chip
-=====  ===========  ================================  ===============  ===============
-VDD    0.20%,       u_symbol_buffer.u_bank6.u_macro   3%, 54.0 mV      2.80%, 50.4 mV
-       3.6 mV       at (2,087.71, 827.53) um
-VSS    0.22%,       u_symbol_buffer.u_bank5.u_macro   3%, 54.0 mV      2.78%, 50.0 mV
-       4.0 mV       at (1,334.23, 827.53) um
-=====  ===========  ================================  ===============  ===============
+=====  ===========  ===============  ===============
+Rail   Block drop   Limit            Left for the
+                                     chip
+=====  ===========  ===============  ===============
+VDD    0.20%,       3%, 54.0 mV      2.80%, 50.3 mV
+       3.7 mV
+VSS    0.23%,       3%, 54.0 mV      2.77%, 49.9 mV
+       4.2 mV
+=====  ===========  ===============  ===============
 
-The block uses at most 0.22% (VSS), so the chip's grid, bumps and package
-may drop at most 2.78% (50.0 mV) to the block's feed points on either rail
-at the block's 304.9 mW.
+The block uses at most 0.23% (VSS), so the chip's grid, bumps and package
+may drop at most 2.77% (49.9 mV) to the block's feed points on either rail
+at the block's 326.8 mW.
 
 9. Estimates
 ============
