@@ -71,9 +71,9 @@ with HOME unset and 0 with it set. CI sets HOME to an empty folder, and
 the earlier full runs, which had HOME, passed LVS. The LVS check was run
 again alone with HOME set (``signoff run ... --only lvs``):
 
-The rerun first rebuilds the layout export and the router's rule check,
-which took 57 minutes in the release run, and it had not reached its
-extraction at the hand-in, so LVS of the release layout is unjudged. LVS
+The rerun started at 04:06. Its Magic ran this time, with HOME set, and was
+still extracting the top cell at the hand-in 29 minutes later, before any
+comparison, so LVS of the release layout is unjudged. LVS
 of the previous layout passed (run ``signoff_fourth_full``). The designed
 tree adds and moves standard cells and their wires only, and DRC, the
 routing check and the router's own checks found this layout clean. One
