@@ -2,7 +2,7 @@
 # integration.mk : figures for chip integration from the signed layout
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-offset pin-table
+.PHONY: clock-offset pin-table interface-slack
 
 INTEGRATION_DIR := $(BUILD)/integration
 
@@ -43,3 +43,17 @@ clock-offset: $(SRAM_LIBS) $(SRAM_LEFS)
 # The committed table of the signed layout's pins
 pin-table:
 	python3 scripts/pin_table.py $(LAYOUT_DEF) doc/pins.csv --commit $(LAYOUT_COMMIT)
+
+# ==============================================================================
+# Port and crossing slack of a full sign-off run
+# ==============================================================================
+
+# The interface and crossing tables of the integration notes, from the timing
+# tables of a full sign-off run (its --out folder) named SIGNOFF_RUN
+SIGNOFF_RUN     ?= signoff_release
+SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)_full
+
+interface-slack:
+	@mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/interface_slack.py $(SIGNOFF_RUN_DIR) --run $(SIGNOFF_RUN) > $(INTEGRATION_DIR)/interface_slack.rst
+	@cat $(INTEGRATION_DIR)/interface_slack.rst
