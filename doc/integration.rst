@@ -17,11 +17,10 @@ function in the specification. The layout figures below come from the ECO
 layout of commit 727d0e3 (build/flow/7_eco.def), the layout of release 1.0,
 whose core_clk tree is built by design (specification, section 17), through
 ``make eco``, ``make handoff`` and ``make clock-offset``. The figures of
-sign-off timing, power and static drop come from the sign-off command's
-full run on the layout of commit 4f60e44 (run ``signoff_fourth_full``).
-The release run ``signoff_release`` (README, section 3) will give the same
-figures for the layout of commit 727d0e3. The table gives the make target
-or run behind each kind of figure.
+sign-off timing, power, static drop and wire length come from the sign-off
+command's release run ``signoff_release2`` (README, section 3) on the same
+layout, built from a fresh clone of commit 82458fb. The table gives the
+make target or run behind each kind of figure.
 
 ===========================  ==============================================
 Figures                      Made by
@@ -35,8 +34,11 @@ lane timing                  ``make clock-report`` and ``make lane-report``),
                              layout of commit 727d0e3
 timing model, abstract,      ``make handoff``, layout of commit 727d0e3
 hand-off SDC
-sign-off slack, power,       sign-off run ``signoff_fourth_full``, layout of
-static drop, wire length     commit 4f60e44
+sign-off slack, power,       sign-off run ``signoff_release2``, layout of
+static drop, wire length     commit 727d0e3
+port and crossing slack      ``make interface-slack``
+(sections 4.2 and 5)         (scripts/interface_slack.py) on the timing
+                             tables of run ``signoff_release2``
 ===========================  ==============================================
 
 The hand-off set is built by ``make handoff`` from the same layout, in
@@ -74,18 +76,18 @@ outside the outline, so the block asks for no halo of its own.
 ----------
 
 The layers are used as listed below, as read from the layout's DEF. The
-wire lengths are those of run ``signoff_fourth_full`` on the layout of
-commit 4f60e44. Signal routing stops at met4, and met5 carries only the VDD
+wire lengths are those of run ``signoff_release2`` on the layout of
+commit 727d0e3. Signal routing stops at met4, and met5 carries only the VDD
 and VSS straps.
 
 =======  ==========================================================  ============
 Layer    Use in the block                                            Signal wire
 =======  ==========================================================  ============
 li1      inside the cells, and the vias down to cell pins only       0
-met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,688 mm
-met2     signal routing, north and south pins                        2,224 mm
-met3     signal routing, clock trees, east and west pins             2,084 mm
-met4     signal routing, clock trees, vertical supply straps         1,001 mm
+met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,750 mm
+met2     signal routing, north and south pins                        2,253 mm
+met3     signal routing, clock trees, east and west pins             2,096 mm
+met4     signal routing, clock trees, vertical supply straps         1,038 mm
          (1.6 um wide, 27.14 um pitch), SRAM supply pins
 met5     VDD and VSS straps and pins only (section 8.1)              0
 =======  ==========================================================  ============
@@ -200,19 +202,19 @@ core_clk to cfg_clk.
 ``make clock-offset`` on the layout of commit 727d0e3 measures the worst
 register-to-register path in each direction at ss and ff, on the layout's
 own extracted parasitics. The table also gives the worst crossing path in
-the timing tables of run ``signoff_fourth_full`` on the layout of commit
-4f60e44, which extracts its own parasitics. All figures include the
-uncertainties of section 4.1.
+the timing tables of run ``signoff_release2`` on the same layout, which
+extracts its own parasitics (``make interface-slack``). All figures include
+the uncertainties of section 4.1.
 
 =====================  ======  =============  =============  ============  ============
 Path                   Check   ss,            ff,            ss,           ff,
                                clock-offset,  clock-offset,  sign-off,     sign-off,
-                               727d0e3        727d0e3        4f60e44       4f60e44
+                               727d0e3        727d0e3        727d0e3       727d0e3
 =====================  ======  =============  =============  ============  ============
-cfg_clk to core_clk    setup   0.455          6.571          0.692         6.569
-cfg_clk to core_clk    hold    0.845          0.191          1.053         0.224
-core_clk to cfg_clk    setup   3.942          7.595          2.515         7.068
-core_clk to cfg_clk    hold    1.061          0.248          1.564         0.441
+cfg_clk to core_clk    setup   0.455          6.571          0.653         6.619
+cfg_clk to core_clk    hold    0.845          0.191          0.758         0.145
+core_clk to cfg_clk    setup   3.942          7.595          3.967         7.583
+core_clk to cfg_clk    hold    1.061          0.248          1.083         0.265
 =====================  ======  =============  =============  ============  ============
 
 The worst paths run from the register file into the core's host read data
@@ -221,18 +223,18 @@ u_axi_regs.reg_points to u_core_config.sh_point), and from the core's
 status and host read data registers back to the AXI read data register
 (u_core_config.st_pilot_ptr, u_core_config.core_up and
 u_core_config.host_rdata to u_axi_regs.s_axi_rdata). None passes through an
-SRAM. The allowed offset below is taken from the clock-offset figures
-alone, since the sign-off figures belong to the earlier layout.
+SRAM. The allowed offset below takes the lesser of the two figures for
+each check, so that it holds on both extractions.
 
 =============================================  ========  ========  ========
 Offset of the cfg_clk edge against core_clk's  ss        ff        Both
 =============================================  ========  ========  ========
 cfg_clk later, at most                         0.455 ns  0.248 ns  0.248 ns
-cfg_clk earlier, at most                       0.845 ns  0.191 ns  0.191 ns
+cfg_clk earlier, at most                       0.758 ns  0.145 ns  0.145 ns
 =============================================  ========  ========  ========
 
 The chip must therefore hold the cfg_clk rising edge at its pin between
-0.191 ns before and 0.248 ns after the core_clk rising edge at its pin, at
+0.145 ns before and 0.248 ns after the core_clk rising edge at its pin, at
 both corners. Both bounds are hold checks at ff. The later bound is the
 hold check from core_clk to cfg_clk, and the earlier bound is the hold
 check from cfg_clk to core_clk. Both are met most easily by deriving the
@@ -425,29 +427,30 @@ Resets            core_rst_n,           none        5.0 from the                
 The slack that the block kept inside these budgets is below, as the worst
 slack at an endpoint whose worst path starts at an input of the interface,
 or at an output of it. The figures are those of the timing tables of run
-``signoff_fourth_full`` on the layout of commit 4f60e44.
+``signoff_release2`` on the layout of commit 727d0e3, as
+``make interface-slack`` reads them.
 
-================  =========  ========  ========  ========  ========
-Interface         Direction  Setup ss  Setup ff  Hold ss   Hold ff
-================  =========  ========  ========  ========  ========
-LLR stream        in         0.664     3.609     0.605     0.144
-LLR stream        out        3.317     4.462     0.950     0.272
-SNR report        in         0.432     3.818     0.502     0.149
-SNR report        out        2.119     4.358     1.528     0.445
-AXI4-Lite         in         5.372     7.981     0.500     0.086
-AXI4-Lite         out        6.565     8.321     1.393     0.438
-Receive lanes     in         1.205     1.618     1.220     1.695
-Scan, shift mode  in         9.747     10.985    1.281     0.375
-Scan, shift mode  out        27.586    30.345    1.476     0.465
-================  =========  ========  ========  ========  ========
+================  =========  ========  ========  =======  =======
+Interface         Direction  Setup ss  Setup ff  Hold ss  Hold ff
+================  =========  ========  ========  =======  =======
+LLR stream        in         0.664     3.577     0.584    0.136
+LLR stream        out        3.283     4.423     0.962    0.304
+SNR report        in         0.272     3.815     0.655    0.185
+SNR report        out        1.120     4.051     1.370    0.420
+AXI4-Lite         in         5.393     7.953     0.635    0.151
+AXI4-Lite         out        6.581     8.342     1.354    0.412
+Receive lanes     in         1.213     1.617     1.277    1.717
+Scan, shift mode  in         10.579    11.302    0.856    0.259
+Scan, shift mode  out        27.025    30.172    1.317    0.421
+================  =========  ========  ========  =======  =======
 
 Hold is the margin that the chip must keep at the block's ports. Every
 input with a budget must hold its data until the block's mean clock arrival
 (the input minimum of 0.0 ns) at both corners. The block's own hold slack
-above that was as little as 0.086 ns (s_axi_wdata[23] at ff) in run
-``signoff_fourth_full`` on the layout of commit 4f60e44. On the layout of
-commit 727d0e3 the hand-off SDC check finds no func hold path below
-0.104 ns at ff (``make handoff``). None of that margin can be lent to the
+above that was as little as 0.136 ns (llr_ready at ff) in run
+``signoff_release2`` on the layout of commit 727d0e3, and the hand-off SDC
+check finds no func hold path below 0.104 ns at ff on its own extraction
+(``make handoff``). None of that margin can be lent to the
 chip. From the clock pin, the block needs its inputs held 2.452 ns at ss
 and 1.012 ns at ff after the core_clk edge (llr_ready), 2.408 and 0.978 ns
 for snr_ready, and 2.312 and 0.961 ns after the cfg_clk edge for the AXI
@@ -457,8 +460,8 @@ and wire delay are at least as long as its clock comes early against the
 block's mean arrival.
 
 On outputs, the block held its data until its mean arrival plus at least
-0.272 ns (llr_data[28] at ff) in run ``signoff_fourth_full`` on the layout
-of commit 4f60e44. From the clock pin, the outputs of the layout of commit
+0.304 ns (llr_data[24] at ff) in run ``signoff_release2`` on the layout
+of commit 727d0e3. From the clock pin, the outputs of the layout of commit
 727d0e3 change no earlier than 4.104 ns at ss and 1.512 ns at ff after the
 core_clk edge (llr_data), 4.492 and 1.631 ns for the SNR report, and 4.278
 and 1.543 ns after the cfg_clk edge for the AXI outputs
@@ -512,8 +515,8 @@ holds the resets for 20 core_clk cycles, releases rx_rst_n, cfg_rst_n and
 core_rst_n in that order 5 core_clk cycles apart, and then resets each
 domain alone. None of the 23 control outputs was unknown in any of 442
 samples, on the RTL and on the synthesized netlist. The bench's runs
-rx_reset, core_reset and cfg_reset passed in run ``signoff_fourth_full`` on
-the layout of commit 4f60e44.
+rx_reset, core_reset and cfg_reset passed in run ``signoff_release2`` on
+the layout of commit 727d0e3.
 
 6.3 First transfer after a reset
 --------------------------------
@@ -621,8 +624,8 @@ points, or the block's drop figure does not apply.
 
 The sign-off command gives the power below for the release layout (commit
 727d0e3), at the typical corner (tt_025C_1v80) in the func mode (run
-``signoff_record``; the release run ``signoff_release`` measured the same
-326.8 mW). The activity comes from the bench's workload run
+``signoff_record``; the release runs ``signoff_release`` and
+``signoff_release2`` measured the same 326.8 mW). The activity comes from the bench's workload run
 (+test=workload) on the final netlist, without cell delays, with every one
 of the 622,672 pins annotated. Glitch power is therefore left out.
 
@@ -649,7 +652,8 @@ signoff/touba_demod.limits.toml), so it is an estimate (section 9).
 The specification, section 18, limits the static IR drop to 3% per rail
 at the workload's power. That limit covers the whole way from the chip's
 supply to the block's cells, so the chip's grid and the block share it.
-The release run ``signoff_release`` measured the block's own share on the
+The release runs ``signoff_release`` and ``signoff_release2`` measured the
+block's own share on the
 release layout, with ideal supplies at the feed points of section 8.2, at
 1.80 V and 327 mW.
 
@@ -685,11 +689,6 @@ margins.
   estimates.
 * The activity comes from a run without cell delays, so glitch power is
   not included.
-* The allowed offset of section 4.2 rests on the layout's own extracted
-  parasitics. On the layout of commit 4f60e44 the sign-off run's own
-  extraction differed from them by up to 0.24 ns on the same crossing
-  paths.
-* The power of section 8.3, the drop of section 8.4 and the budget slacks of
-  section 5 come from the layout of commit 4f60e44 (run
-  ``signoff_fourth_full``), whose core_clk tree was made by the tree
-  builder, so they do not include the changes of the designed tree.
+* The allowed offset of section 4.2 takes the lesser of two extractions,
+  the layout's own and the sign-off run's, which differed by up to 0.20 ns
+  on the worst crossing paths.
