@@ -29,3 +29,4 @@ signoff_fourth_full,signoff,1,0.180,,0.086,,0,4989348,120870
 clock_trunk_7,eco,1,0.008,0.000,0.093,0,0,5030207,120870
 clock_trunk_8,eco,1,0.044,0.000,0.099,0,0,5010637,120870
 signoff_release,signoff,1,0.097,,0.068,,0,5010637,120870
+signoff_release2,signoff,1,0.097,,0.068,,0,5010637,120870
