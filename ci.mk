@@ -7,6 +7,10 @@
 SIGNOFF_CONFIG := signoff/touba_demod.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
+# The one list of open items, which the sign-off command and the own checks
+# read alike
+PENDING_LIST   := tb/pending
+
 # The flow runs through the ECO, the last routed stage, and the equivalence
 # check takes that stage's netlist
 CI_FLOW_TARGET ?= eco
@@ -40,7 +44,7 @@ ci-early: $(FLOW_DIR)/4_place.odb
 # stage, so a missing report fails here
 route-check: $(SRAM_LEFS)
 	python3 scripts/route_check.py --flow $(FLOW_DIR) --stage $(basename $(notdir $(CI_LAYOUT_DEF))) \
-	    --pending signoff/pending --lef $(CELL_LEF) $(SRAM_LEFS)
+	    --pending $(PENDING_LIST) --lef $(CELL_LEF) $(SRAM_LEFS)
 
 # A stage that is missing fails the proof, rather than leaving an older
 # netlist to be proved

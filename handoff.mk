@@ -68,6 +68,6 @@ handoff: handoff-views handoff-reports
 	grep -E '^(macro|FAIL|PASS)' $(HANDOFF_DIR)/checks/gds.txt | sed 's/^/gds: /'
 
 	$(PYTHON_EXE) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --exclude work \
-	    --layout $(FLOW_DIR)/$(VIEW_STAGE).odb --pending signoff/pending \
+	    --layout $(FLOW_DIR)/$(VIEW_STAGE).odb --pending $(PENDING_LIST) \
 	    --verdicts $(foreach report,$(HANDOFF_REPORTS),$(foreach corner,$(REPORT_CORNERS),$(HANDOFF_DIR)/reports/$(report)_$(corner).txt)) \
 	               $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_DIR)/checks/$(check).txt)

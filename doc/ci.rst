@@ -34,7 +34,9 @@ ci-equiv          equivalence of the netlist of build/flow/7_eco.def with the
                   RTL (``make equiv``)
 ================  ==============================================================
 
-An open item of the sign-off command passes only as a row of signoff/pending.
+An open item of the sign-off command passes only as a row of tb/pending,
+the one list of open items that the command and the project's own checks
+read.
 The equivalence step is given the ECO's DEF by name, so that a layout that
 stopped early fails it instead of leaving an older netlist to be proved.
 
@@ -81,7 +83,7 @@ and none of them can be pending.
 3. Open items of the route check
 ================================
 
-A miss passes only where signoff/pending has a row keyed
+A miss passes only where tb/pending has a row keyed
 ``route-check-ITEM`` whose reason states the figure, as the first number in
 the text. The miss then passes while its figure is no worse than the stated
 one, for example::
