@@ -11,7 +11,9 @@ Touba-DEMOD design review
 ===========
 
 The plan was reviewed against the requirements before design work, and again
-when the specification refined it. Each finding below gives the failing case,
+when the specification refined it. For release 1.1 a proposed register stage
+in the lane's noise scaling was reviewed against the specification before any
+RTL was written, by a reviewer with no part in the proposal (rows L1 to L5). Each finding below gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their ``+test`` plusarg (tb/README.rst).
 
@@ -163,3 +165,42 @@ it. Bench runs are named by their ``+test`` plusarg (tb/README.rst).
        reset. A write issued while the core is in reset is refused and
        changes nothing.
      - core_reset
+   * - L1
+     - A register stage between the lane's product and its rounding spends
+       the whole latency margin (27 of 27 cycles) and still leaves the
+       reciprocal's nets shared by the five scale units: synthesis slack at
+       ss moves only from -2.81 to -2.25 ns.
+     - serious
+     - No stage. Each scale unit multiplies by a copy of the reciprocal of
+       its own, loaded with the lane's other fields, so the latency stays at
+       11 cycles.
+     - bench workload (latency 26 cycles); synthesis report, run
+       ``synth_release11`` (runs/release11.rst)
+   * - L2
+     - Split partial products of the scale multiply equal the full product
+       only with each 7-bit half of the reciprocal zero-extended to a signed
+       operand and the sum formed at 39 bits.
+     - minor
+     - None needed: the split was not built (L1).
+     - none
+   * - L3
+     - The bench prints the pilot-to-LLR latency but does not fail above 27
+       cycles, so a longer lane passes the bench.
+     - minor
+     - The locked testbench is not changed. The sign-off goal
+       bench_pilot_to_llr_cycles of at most 27 holds the figure.
+     - sign-off goals
+   * - L4
+     - A unit outside the lane could depend on its latency of 11 cycles
+       (credits, output queue, burst end, pipe-empty, SNR reports).
+     - note
+     - None found: the drain issues against the output queue's 32 credits,
+       and nothing else counts lane cycles. The latency is unchanged.
+     - all bench runs
+   * - L5
+     - The copies add 56 flops behind the lane's clock gate, whose gate
+       copies feed a tree with 0.28 ns of insertion margin.
+     - minor
+     - The designed tree is rebuilt on the new placement and its insertion
+       and skew are measured again.
+     - clock-report at ss and ff (runs/release11.rst)

@@ -76,15 +76,23 @@ module eq_lane #(
     logic [13:0] inv;
   } item_t;
 
-  item_t       item_1;
-  item_t       item_2;
-  item_t       item_4;
-  item_t       item_6;
-  item_t       item_8;
-  logic        marker_10;
-  logic [1:0]  carrier_10;
-  logic        modulation_10;
-  logic [5:0]  shift_10;
+  typedef struct packed {
+    logic        marker;
+    logic [1:0]  carrier;
+    logic        modulation;
+    logic [5:0]  shift;
+  } tail_t;
+
+  item_t            item_1;
+  item_t            item_2;
+  item_t            item_4;
+  item_t            item_6;
+  tail_t            item_8;
+  logic [4:0][13:0] inv_8;
+  logic             marker_10;
+  logic [1:0]       carrier_10;
+  logic             modulation_10;
+  logic [5:0]       shift_10;
 
   always_ff @(posedge gclk) begin
     if (take) begin
@@ -100,11 +108,20 @@ module eq_lane #(
       item_6 <= item_4;
     end
     if (stage_valid[7]) begin
-      item_8 <= item_6;
+      item_8 <= '{marker: item_6.marker, carrier: item_6.carrier, modulation: item_6.modulation,
+                  shift: item_6.shift};
     end
   end
 
-  // The last copy drops the reciprocal mantissa, which the scaling has used
+  // Each scale unit multiplies by a copy of its own, so that no net of the
+  // reciprocal fans out into all five multipliers
+  always_ff @(posedge gclk) begin
+    if (stage_valid[7]) begin
+      inv_8 <= {5{item_6.inv}};
+    end
+  end
+
+  // The last copy
   always_ff @(posedge gclk) begin
     if (stage_valid[9]) begin
       marker_10     <= item_8.marker;
@@ -192,7 +209,7 @@ module eq_lane #(
       .clk       (gclk),
       .min_zero  (min_zero[b]),
       .min_one   (min_one[b]),
-      .inv       (item_8.inv),
+      .inv       (inv_8[b]),
       .shift     (shift_10),
       .clear     (marker_10 || (b == 4 && !modulation_10)),
       .llr       (res_llr[6*b +: 6])

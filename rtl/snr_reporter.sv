@@ -276,14 +276,20 @@ module snr_reporter (
   assign out_take = (out_free & out_any) ? (4'b0001 << out_carrier) : 4'b0000;
   assign arrive   = r4_valid ? (4'b0001 << r4_carrier) : 4'b0000;
 
+  // A loss is counted a cycle after it happens, so that snr_ready, which
+  // comes late in the cycle, reaches only a flag and not the counters
+  logic [3:0] lost;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= '0;
+      lost      <= '0;
       snr_lost  <= '0;
     end else begin
       slot_full <= (slot_full & ~out_take) | arrive;
+      lost      <= arrive & slot_full & ~out_take;
       for (int c = 0; c < 4; c++) begin
-        if (arrive[c] && slot_full[c] && !out_take[c]) begin
+        if (lost[c]) begin
           snr_lost[c] <= snr_lost[c] + 8'd1;
         end
       end
