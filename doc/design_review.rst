@@ -204,3 +204,13 @@ it. Bench runs are named by their ``+test`` plusarg (tb/README.rst).
      - The designed tree is rebuilt on the new placement and its insertion
        and skew are measured again.
      - clock-report at ss and ff (runs/release11.rst)
+   * - G1
+     - The point and energy shadows (2,048 flip-flops with an asynchronous
+       reset) take the free clock every cycle but load only after a host
+       write, and their clocking is the largest idle share of the block's
+       power.
+     - minor
+     - Each shadow runs on a clock gate of its own (clock_gate, enabled by
+       the global load and by the energy write), which scan_en opens in
+       shift. The reset stays asynchronous and needs no clock.
+     - all bench runs; scan-sim; make equiv; sign-off clocks and slack

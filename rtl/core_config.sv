@@ -6,6 +6,7 @@ module core_config (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   srst_n,
+  input  logic                   scan_en,
 
   input  logic [3:0]             reg_carrier_en,
   input  logic [3:0]             reg_mod,
@@ -133,7 +134,6 @@ module core_config (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sh_carrier_en <= '0;
-      sh_point      <= '0;
       sh_mod        <= '0;
       sh_burst_len  <= '0;
       sh_class      <= '0;
@@ -143,7 +143,6 @@ module core_config (
 
       if (global_load) begin
         sh_carrier_en <= reg_carrier_en;
-        sh_point      <= reg_points;
       end
 
       for (int c = 0; c < 4; c++) begin
@@ -156,6 +155,30 @@ module core_config (
       if (class_load) begin
         sh_class <= reg_class;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Point and energy shadows
+  // ==========================================================================
+
+  // The point and energy shadows load only after a host write, so each
+  // runs on a clock gate of its own and holds still between loads
+  logic point_clk;
+  logic energy_clk;
+
+  clock_gate u_point_gate (
+    .clk     (clk),
+    .enable  (global_load),
+    .scan_en (scan_en),
+    .gclk    (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sh_point <= '0;
+    end else if (global_load) begin
+      sh_point <= reg_points;
     end
   end
 
@@ -210,7 +233,14 @@ module core_config (
     square_q     <= 15'($signed(point[15:8]) * $signed(point[15:8]));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_energy_gate (
+    .clk     (clk),
+    .enable  (square_valid),
+    .scan_en (scan_en),
+    .gclk    (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       sh_energy <= '0;
     end else if (square_valid) begin

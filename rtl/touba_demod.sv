@@ -282,6 +282,7 @@ module touba_demod #(
     .clk            (core_clk_int),
     .rst_n          (core_arst_n),
     .srst_n         (core_srst_n),
+    .scan_en        (scan_en),
     .reg_carrier_en (reg_carrier_en),
     .reg_mod        (reg_mod),
     .reg_class      (reg_class),
