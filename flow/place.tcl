@@ -14,6 +14,12 @@ file mkdir $reports
 # Global placement
 # ==============================================================================
 
+# Synthesis buffered its nets before the cells had places, and repair
+# buffers them again on the placed wires
+if {$place_remove_buffers} {
+    remove_buffers
+}
+
 set placement_options [list -density $place_density -random_seed $place_seed]
 if {$place_timing_driven} {
     lappend placement_options -timing_driven

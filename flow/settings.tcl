@@ -117,8 +117,11 @@ set scan_stripe_width   120.0
 # Placement
 # ==============================================================================
 
+# Timing-driven placement buffers and sizes on the way, where the placed
+# wires show the need, so that far less is left to the repairs after it
 set place_density       0.62
-set place_timing_driven 0
+set place_remove_buffers 1
+set place_timing_driven 1
 set place_seed          1
 set place_max_fanout    24
 set setup_margin        0.0
@@ -155,13 +158,15 @@ set cts_slew_passes       3
 set trunk_depths          {0 1 2 4 6}
 set trunk_master          sky130_fd_sc_hd__clkinv_16
 set trunk_tap_master      sky130_fd_sc_hd__clkinv_8
-set trunk_leaf_master     sky130_fd_sc_hd__clkinv_8
+# Leaves of clkinv_4 and gate copies of 16 flops: the clock trees drew
+# 63 mW of the workload's power, the leaves and their taps 32 mW of it
+set trunk_leaf_master     sky130_fd_sc_hd__clkinv_4
 set trunk_gated_tap_master sky130_fd_sc_hd__clkbuf_16
 set trunk_tap_size        72
 set trunk_tap_spread      400.0
 set trunk_leaf_size       18
 set trunk_leaf_spread     120.0
-set trunk_gate_size       8
+set trunk_gate_size       16
 set trunk_gate_spread     60.0
 set trunk_root_offset     8.0
 set trunk_max_wire        800.0
