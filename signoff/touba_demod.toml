@@ -216,3 +216,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after global placement. The RTL ties scan_out low and leaves scan_in unread. Each stitched scan_out is the chain's last bit gated by scan_en, so with scan_en low, the functional mode, the outputs stay low as in the RTL."
+
+# ----------------------------------------------------------------------------
+# Release 1.1 goals
+# ----------------------------------------------------------------------------
+
+# Standard-cell area of the signed layout, power at the workload and the
+# clock trees' share of it, against release 1.0's 1.707 mm2, 326.8 mW and
+# 65.3 mW (specification, sections 16 and 18)
+[[goal]]
+figure = "cell_area_um2"
+max    = 1550000
+
+[[goal]]
+figure = "power_mw"
+max    = 305.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 55.0
