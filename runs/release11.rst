@@ -1,0 +1,125 @@
+=====================================
+Release 1.1: power and area recovery
+=====================================
+
+1. Cause
+========
+
+Release 1.0 (commit 82458fb, run ``signoff_release2``) signed off at a cell
+area of 1.707 mm2, 326.8 mW at the workload and 65.3 mW in the clock trees.
+Its synthesized netlist missed core_clk at ss with ideal clocks by 2.81 ns,
+on paths from the lane's item_8 register through the reciprocal's shared
+nets (fanout 20) into the five scale multipliers. The first runs of this
+record rebuilt release 1.0's netlist and split the growth of cell area
+between placement and the signed layout by cause.
+
+Synthesis misses were spread over the whole block, not held to the lane.
+The endpoints that missed at medium effort (5,885, total -4,407 ns) ran
+through the lane's metrics and minima (-2.3 ns), the interpolator's window,
+anchor and drain (-2.1 to -2.4 ns), the pilot estimator and the SNR
+reporter (-1.0 to -1.8 ns).
+
+Timing repair was not the main cause of the growth. Placement of release
+1.0's netlist (run ``r11_base``) started at -4.053 ns with 7,088 failing
+endpoints, inserted 42,739 buffers and resized 138,055 cells, and ended at
+1.668 mm2 of cells against 1.296 mm2 of synthesized cells. With the
+placement timing-driven (run ``r11_td``), setup repair inserted only 8,894
+buffers, but the placement's own slew and load repair added 21.6% to the
+cell area on the placed wires, and the ECO layout still held 1.680 mm2.
+About 23,000 nets of the synthesized netlist exceed the 0.5 ns slew limit
+at ss once placed, and their buffers and inverters take 0.23 to 0.27 mm2 in
+every run below, whatever the netlist. That limit is the SRAM views'
+default, held on every net by the constraints, and was not raised.
+
+2. Synthesis settings
+=====================
+
+Each setting was tried once, with the reason given, on the synthesis
+script of the flow (run set ``synth_release11``). Slack is the synthesis
+report's worst slack at ss with ideal clocks, area is the synthesized area
+with the 13 macros (3.230 mm2).
+
+================================  ===========  =========  =========  ================================
+Build                             Worst slack  Cells      Area       Reason
+                                  (ns)                    (mm2)
+================================  ===========  =========  =========  ================================
+Release 1.0 RTL, medium           -2.814       120,870    4.397      reference
+Release 1.0 RTL, high effort      -2.409       117,708    4.381      the program's hint FLOW-044
+Release 1.0 RTL, goal speed       -0.650       146,070    4.527      the program's hint FLOW-044
+New lane RTL, medium              -2.441       120,587    4.399      reciprocal copies (L1)
+New lane RTL, high effort         -1.979       117,205    4.381      as above
+New lane RTL, goal speed          -0.515       150,827    4.556      as above, with the SNR loss flag
+Same, goal speed, period 9.3 ns   -0.227       150,801    4.544      one period on every path
+Same, medium, period 9.3 ns       -0.205       147,776    4.538      one period on every path
+Same, high effort, period 9.3 ns  +0.015       --         4.562      one period on every path
+Release 1.1 RTL, medium           -2.589       120,911    4.396      the netlist of release 1.1
+================================  ===========  =========  =========  ================================
+
+Only builds that aim every path at a fixed period (goal speed, or the
+explicit period of core_clk less its uncertainty) reach the target of
+-0.48 ns. They add 27,000 to 30,000 cells, and the layout of the medium
+build at 9.3 ns (run ``r11_period``) ended at 1.711 mm2 of cells with a
+core_clk insertion of 4.140 ns, over the 4.0 ns limit. Release 1.1 keeps
+the medium build, and the synthesis target stays open in tb/pending.
+
+3. Layout runs
+==============
+
+Each run below built the layout from synthesis to the ECO, or to the stage
+shown, in a folder of its own at four to eight threads. Cell area leaves
+out taps, fill and decap; power and clock power are the sign-off command's
+(``--only power``) on the ECO layout.
+
+===========  =====================================  ======  =======  =======  ===========  =====  =====
+Run          Change                                 Place   Setup    ECO      Insertion,   Power  Clock
+                                                    cells   buffers  cells    skew at ss   (mW)   (mW)
+                                                    (mm2)            (mm2)    (ns)
+===========  =====================================  ======  =======  =======  ===========  =====  =====
+r11_base     release 1.0 rebuilt                    1.668   42,739   1.707*   3.718, 0.498  326.8* 65.3*
+r11_rb       synthesis buffers removed first        1.626   36,440   --       4.170, 0.730  --     --
+                                                                              (tree stage)
+r11_speed    goal speed netlist, buffers removed    1.660   29,124   --       --            --     --
+r11_td       buffers removed, timing-driven         1.588   8,894    1.680    3.686, 0.390  320.6  63.2
+             placement
+r11_period   new RTL, period 9.3 ns synthesis       1.667   11,873   1.711    4.140, 0.493  --     --
+r11_new      new RTL, medium synthesis, gate        1.582   10,113   1.653    3.629, 0.388  321.1  63.3
+             copies of 16
+r11_dense    as r11_new, density 0.72               1.569   9,484    1.650    3.722, 0.449  --     --
+r11_high     as r11_new, high effort                1.594   10,724   1.673    3.816, 0.374  --     --
+r11_final    as r11_new, clkinv_4 leaves, gated     1.593   12,722   1.670    3.644, 0.410  303.2  54.2
+             configuration shadows
+===========  =====================================  ======  =======  =======  ===========  =====  =====
+
+Figures marked * are release 1.0's sign-off run. A denser placement saved
+0.003 mm2 and cut setup slack after the ECO to +0.062 ns, and high effort
+gave no gain after layout, so neither was kept. Between runs of one setting
+the ECO cell area moves by about 0.02 mm2.
+
+4. Clock power
+==============
+
+The sign-off command's power report of run ``r11_new`` gives each
+instance's share. Its clock trees drew 63.3 mW: leaves 20.8, taps 11.1,
+trunk 9.1, copies of the lane's gate 7.3, balance buffers 6.8 and the
+copies' taps 4.9 mW. The flip-flops drew 79.9 mW, of which the 2,048
+point and energy shadows of the configuration, which load only after a
+host write, took about 10 mW.
+
+Two changes were kept. On the tree stage of r11_new, clkinv_4 leaves in
+place of clkinv_8 cut the estimated tree power by 3.0 mW at 3.935 ns and
+0.536 ns (run ``r11_leaf4``). Copies spread over 90 um with clkbuf_8 taps
+cut it by 2.5 mW but reached 4.023 ns (run ``r11_gate90``) and were not
+kept. The point and energy shadows now run on clock gates of their own
+(design review G1). Together these brought run ``r11_final`` to 303.2 mW
+and 54.2 mW of clock power: the flip-flops' own power fell by 9.9 mW and
+the trees' by 9.1 mW.
+
+5. Release 1.1 layout
+=====================
+
+The layout of release 1.1 is that of run ``r11_final``, rebuilt by ``make
+eco`` at eight threads in the repository and equal to the six-thread build
+to the last digit of every report. After the ECO it reads setup +0.176 ns
+and hold +0.093 ns on extracted wires, 1.670 mm2 of cells, 7.814 m of
+wire, and in make clock-report 3.644 ns and 0.410 ns at ss, 1.403 ns and
+0.186 ns at ff, with every other clock report passing.
