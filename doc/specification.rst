@@ -77,39 +77,39 @@ limited to two carriers and 50 Msym/s in total.
 
 The plan sized the block at about 88,000 cells with two lanes (plan column
 of runs/place_first_rtl.rst). The planned size is now the synthesized count
-of the frozen RTL (commit 6e3e0f4) at ``NUM_LANES`` = 1, 120,870 cells,
-which is the netlist of the signed layout (``make synth``,
-build/synth/unit_cells.txt). The total counts 120,857 standard cells and the
-13 SRAM macros, and it includes the registers that synthesis keeps by name
-for the sign-off comparison with the RTL. The counts by unit are given below
-beside the plan.
+of release 1.1's RTL (commit 4236088) at ``NUM_LANES`` = 1, 120,911 cells,
+which is the netlist of its layout (``make synth``,
+build/synth/unit_cells.txt). Release 1.0's RTL gave 120,870. The total
+counts the standard cells and the 13 SRAM macros, and it includes the
+registers that synthesis keeps by name for the sign-off comparison with the
+RTL. The counts by unit are given below beside the plan.
 
 =================================  ==================  ===========  ========
 Unit                               Plan                Synthesized  Flops
 =================================  ==================  ===========  ========
 rx_capture                         1,000               56           56
-rx_fifo                            1,000               1,624        590
-slot_framer                        1,000               1,371        302
-pilot_estimator                    6,000               10,660       2,241
-wiener_interp                      12,000              33,296       6,477
-symbol_buffer (8 macros)           2,500               2,185        559
-eq_lane                            27,000 each         51,535       4,420
-llr_output                         1,500               3,626        1,073
-snr_reporter                       3,000               2,708        525
-axi_regs                           5,000               4,605        1,235
-core_config                        (in axi_regs)       6,889        2,525
-pilot and coef stores (5 macros)   none                953          456
-top, resets and clock muxes        500                 1,362        10
-Total                              88,000 (2 lanes)    120,870      20,469
+rx_fifo                            1,000               1,661        590
+slot_framer                        1,000               1,401        302
+pilot_estimator                    6,000               10,858       2,241
+wiener_interp                      12,000              33,497       6,477
+symbol_buffer (8 macros)           2,500               2,134        559
+eq_lane                            27,000 each         51,152       4,476
+llr_output                         1,500               3,525        1,073
+snr_reporter                       3,000               2,696        529
+axi_regs                           5,000               4,719        1,235
+core_config                        (in axi_regs)       6,866        2,525
+pilot and coef stores (5 macros)   none                958          456
+top, resets and clock muxes        500                 1,388        10
+Total                              88,000 (2 lanes)    120,911      20,529
 =================================  ==================  ===========  ========
 
 The plan was short in three places. The interpolator holds 6,477 flops for
 its anchor ring, window and queue and came to 2.8 times its share. One
-lane, with its metric cross products and minimum search, is 91% over the
+lane, with its metric cross products and minimum search, is 89% over the
 27,000 planned for each lane, so two lanes no longer fit the budget. The
 core configuration (the core-clock shadows of the host settings, the point
 energies and the host's window accesses), which the plan counted inside the
-5,000 of the register slave, takes 6,889 cells of its own.
+5,000 of the register slave, takes 6,866 cells of its own.
 
 3. Clocks, modes and resets
 ===========================
@@ -635,6 +635,9 @@ After a cfg reset alone, nothing loads until the host writes a group again.
 Loading the global group empties the rings and restarts the computation of
 the point energies, which takes 64 cycles; a carrier's first LLR comes at
 least 8 slots after its burst starts, so the energies are always ready.
+The point and energy shadows (2,048 flip-flops) run on clock gates of their
+own, opened by the global load and by each energy write, since they hold
+still between loads.
 
 11.2 Classes
 ------------
@@ -811,12 +814,12 @@ the placed sinks, by count across the longer side, gives 64 groups. A root
 inverter beside the mux drives a trunk of clkinv_16 cells at the centroids
 of the groups at bisection depths 0, 1, 2, 4 and 6, so that every branch
 holds the same number of inverters. Below each depth-6 group, the free
-flip-flops hang on clkinv_8 leaves of at most 18 sinks within 120 um, and
+flip-flops hang on clkinv_4 leaves of at most 18 sinks within 120 um, and
 the leaves on clkinv_8 taps of at most 72 sinks within 400 um. The gated
-flip-flops of the equalizer lane hang in sets of at most 8 within 60 um on
-copies of the lane's clock gate, which drives far more weakly than a leaf.
-A clkbuf_16 tap feeds the copies, since a gate needs the clock's own
-polarity. The SRAM port gates hang on the depth-6 cells. A cell whose loads
+flip-flops (the equalizer lane and the configuration's point and energy
+shadows) hang in sets of at most 16 within 60 um on copies of their clock
+gate, which drives far more weakly than a leaf. A clkbuf_16 tap feeds the
+copies, since a gate needs the clock's own polarity. The SRAM port gates hang on the depth-6 cells. A cell whose loads
 exceed a fanout of 6, or a wire of 800 um, is split into parts at the same
 point. Branches that end early are then slowed on the estimated wires, by a
 smaller size or a clkbuf_4 ahead of the branch, until every branch ends
@@ -825,8 +828,10 @@ tree's cells and the nets above the leaves are kept from repair.
 
 The table gives the budget of the path from the core_clk pin to the latest
 sink at ss with the 5% late derate, and the figures measured on that path
-of the ECO layout on extracted wires (make clock-report, layout of commit
-727d0e3).
+of release 1.0's ECO layout on extracted wires (make clock-report, layout
+of commit 727d0e3). On release 1.1's layout (commit 45d8420) the latest
+sink is a lane flip-flop behind a gate copy, at 3.644 ns, and the skew is
+0.410 ns (runs/release11.rst, section 5).
 
 =====================================  =========  ==========
 Stage                                  Budget     Measured
