@@ -256,6 +256,13 @@ proc scan::drive_port {port net} {
             incr loads
         }
     }
+
+    # A tie net that synthesis shared with the port keeps its other loads.
+    # It gives the port's name up, or the netlist writer renames it and the
+    # parasitics no longer match the netlist.
+    if {$loads > 0 && [$old getName] eq [$port getName]} {
+        $old rename "[string map {[ _ ] {}} [$old getName]]_tie"
+    }
     if {$loads > 0 || [llength [$old getBTerms]] > 0} return
     set tie [driver $old]
     odb::dbNet_destroy $old
