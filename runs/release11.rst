@@ -117,9 +117,20 @@ the trees' by 9.1 mW.
 5. Release 1.1 layout
 =====================
 
-The layout of release 1.1 is that of run ``r11_final``, rebuilt by ``make
-eco`` at eight threads in the repository and equal to the six-thread build
-to the last digit of every report. After the ECO it reads setup +0.176 ns
-and hold +0.093 ns on extracted wires, 1.670 mm2 of cells, 7.814 m of
-wire, and in make clock-report 3.644 ns and 0.410 ns at ss, 1.403 ns and
-0.186 ns at ff, with every other clock report passing.
+The current layout, the candidate for release 1.1, is that of run
+``r11_final``, rebuilt by ``make eco`` at eight threads from commit
+1df23bd and equal to the six-thread build in the ECO summary and the
+clock reports. After the ECO it reads setup +0.176 ns and hold +0.093 ns on
+extracted wires, 1.670 mm2 of cells, 7.814 m of wire, and in make
+clock-report 3.644 ns and 0.410 ns at ss, 1.403 ns and 0.186 ns at ff, with
+every other clock report passing.
+
+The first sign-off run on it failed the structure check (two drivers on
+scan_out[0]) and was stopped, and the hand-off's parasitics check failed
+on the same net.
+With the synthesis buffers removed before placement, the tie net that
+synthesis shared between scan_out[0] and other constant loads kept the
+port's name after the stitch moved the port to its gated output, so the
+netlist writer renamed it and the netlist no longer matched the layout.
+The stitch now renames such a net (commit 1df23bd). The DEF of the rebuilt
+layout differs from the earlier one in that net's name alone.

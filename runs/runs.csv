@@ -30,3 +30,12 @@ clock_trunk_7,eco,1,0.008,0.000,0.093,0,0,5030207,120870
 clock_trunk_8,eco,1,0.044,0.000,0.099,0,0,5010637,120870
 signoff_release,signoff,1,0.097,,0.068,,0,5010637,120870
 signoff_release2,signoff,1,0.097,,0.068,,0,5010637,120870
+r11_base,place,1,0.337,0.000,0.147,,,4971445,120870
+r11_rb,place,1,0.031,0.000,0.080,,,4929673,120870
+r11_speed,place,1,0.534,0.000,0.167,,,4963548,146070
+r11_td,eco,1,0.211,0.000,0.087,,,4983512,120870
+r11_period,eco,1,0.084,0.000,0.100,,,5014461,147776
+r11_new,eco,1,0.116,0.000,0.081,,,4956220,120243
+r11_dense,eco,1,0.062,0.000,0.097,,,4953993,120243
+r11_high,eco,1,0.175,0.000,0.112,,,4976526,118719
+r11_final,eco,1,0.176,0.000,0.093,,0,4973759,120911
