@@ -89,6 +89,47 @@ proc electrical_violations {} {
     return [llength $violators]
 }
 
+# Every input that switches needs a buffer of its own. Setup repair can move
+# a load of the port's buffer onto the port's net (cfg_rst_n, in the layout
+# of commit 1df23bd), so such a port gets a new buffer beside it.
+proc unbuffered_ports {} {
+    global case_values clock_ports
+    set held [dict keys [dict get $case_values func]]
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in [concat $held $clock_ports]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {__(buf|clkbuf|inv|clkinv|dly|clkdly|diode)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend found $bterm
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc buffer_port {bterm} {
+    global port_buffer_master
+    set block [ord::get_db_block]
+    set net   [$bterm getNet]
+    set name  [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] port_buffer_$name]
+    set output [odb::dbNet_create $block port_buffer_${name}_out]
+    foreach iterm [$net getITerms] {
+        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 # ==============================================================================
 # Rounds
 # ==============================================================================
@@ -106,9 +147,10 @@ while 1 {
     set hold       [sta::worst_slack -min]
     set electrical [electrical_violations]
     set swaps      [npc_swap_count]
-    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations, %d cells to swap" \
-        $round $setup $hold $electrical $markers $swaps]
-    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers && !$swaps) || $round == $eco_rounds} {
+    set ports      [unbuffered_ports]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations, %d cells to swap, %d ports unbuffered" \
+        $round $setup $hold $electrical $markers $swaps [llength $ports]]
+    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers && !$swaps && ![llength $ports]) || $round == $eco_rounds} {
         if {!$clock_balance} break
         set clock_balance 0
         set balance_round [expr {$round + 1}]
@@ -130,6 +172,10 @@ while 1 {
         if {[dict exists $npc_swaps $master]} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $npc_swaps $master]]
         }
+    }
+    foreach bterm $ports {
+        buffer_port $bterm
+        puts "eco: round $round, [$bterm getName] buffered"
     }
     if {$round == $balance_round} {
         balance_clock_tree $clock_balance_skew $clock_balance_slew

@@ -237,6 +237,8 @@ set eco_rounds           3
 set eco_max_transition   0.42
 set eco_setup_margin     0.05
 set eco_hold_margin      0.02
+set port_buffer_master   sky130_fd_sc_hd__buf_1
+set clock_ports          {core_clk cfg_clk rx_fclk scan_clk}
 
 # ==============================================================================
 # Checks
