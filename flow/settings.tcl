@@ -238,6 +238,7 @@ set eco_max_transition   0.42
 set eco_setup_margin     0.05
 set eco_hold_margin      0.02
 set port_buffer_master   sky130_fd_sc_hd__buf_1
+set eco_clock_sink_slew  0.24
 set clock_ports          {core_clk cfg_clk rx_fclk scan_clk}
 
 # ==============================================================================
