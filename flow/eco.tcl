@@ -230,7 +230,7 @@ while 1 {
     set leaves     [slow_clock_leaves]
     puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations, %d cells to swap, %d ports unbuffered, %d slow clock leaves" \
         $round $setup $hold $electrical $markers $swaps [llength $ports] [llength $leaves]]
-    if {($setup >= 0 && $hold >= 0 && !$electrical && !$markers && !$swaps && ![llength $ports] && ![llength $leaves]) || $round == $eco_rounds} {
+    if {($setup >= 0 && $hold >= $eco_hold_floor && !$electrical && !$markers && !$swaps && ![llength $ports] && ![llength $leaves]) || $round == $eco_rounds} {
         if {!$clock_balance} break
         set clock_balance 0
         set balance_round [expr {$round + 1}]
@@ -270,7 +270,7 @@ while 1 {
     if {$setup < 0} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
-    if {$hold < 0} {
+    if {$hold < $eco_hold_floor} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
     detailed_placement

@@ -236,7 +236,10 @@ set filler_cells {
 set eco_rounds           3
 set eco_max_transition   0.42
 set eco_setup_margin     0.05
-set eco_hold_margin      0.02
+# Sign-off read hold 0.033 ns below this flow's figure (0.051 against
+# 0.084 ns, shift at ff), so hold under eco_hold_floor is repaired too
+set eco_hold_margin      0.12
+set eco_hold_floor       0.10
 set port_buffer_master   sky130_fd_sc_hd__buf_1
 set eco_clock_sink_slew  0.24
 set clock_ports          {core_clk cfg_clk rx_fclk scan_clk}
