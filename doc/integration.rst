@@ -23,12 +23,12 @@ layout, built from a fresh clone of commit 82458fb. The table gives the
 make target or run behind each kind of figure.
 
 The notes describe release 1.0, which is the release. The current layout
-(commit 1df23bd, the candidate for release 1.1, not released) keeps the
+(commit 007ed2f, the candidate for release 1.1, not released) keeps the
 outline, the pins and the port budgets. On it ``make clock-offset`` allows
-cfg_clk at most 0.283 ns earlier and at most 0.145 ns later than core_clk
-at ss and ff, against 0.145 and 0.248 ns here, and the core_clk insertion
-is 3.644 ns at ss and 1.403 ns at ff. Its power, drop and sign-off slack
-stand in the README, section 1.
+cfg_clk at most 0.332 ns earlier and at most 0.259 ns later than core_clk
+(the lesser of ss and ff), against 0.145 and 0.248 ns here, and the
+core_clk insertion is 3.650 ns at ss and 1.408 ns at ff. Its power, drop
+and sign-off slack stand in the README, section 1.
 
 ===========================  ==============================================
 Figures                      Made by

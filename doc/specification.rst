@@ -77,9 +77,10 @@ limited to two carriers and 50 Msym/s in total.
 
 The plan sized the block at about 88,000 cells with two lanes (plan column
 of runs/place_first_rtl.rst). The planned size is now the synthesized count
-of release 1.1's RTL (commit 4236088) at ``NUM_LANES`` = 1, 120,911 cells,
-which is the netlist of its layout (``make synth``,
-build/synth/unit_cells.txt). Release 1.0's RTL gave 120,870. The total
+of the current RTL (commit 34a1a24), the candidate for release 1.1, at
+``NUM_LANES`` = 1, 120,911 cells, which is the netlist of its layout
+(``make synth``, build/synth/unit_cells.txt). Release 1.0's RTL gave
+120,870. The total
 counts the standard cells and the 13 SRAM macros, and it includes the
 registers that synthesis keeps by name for the sign-off comparison with the
 RTL. The counts by unit are given below beside the plan.
@@ -783,6 +784,13 @@ Starting utilization on that core is 57.9% (cells 1.296, taps 0.074 and
 macros 3.230 mm2). The core's corner stands at (10.12, 10.88) um, on the
 placement grid.
 
+The standard cells of the signed layout should take at most 1.55 mm2 (taps,
+fill and decap aside). Release 1.0 took 1.707 mm2 (run
+``signoff_release2``), and the current layout takes 1.678 mm2 (run
+``r11_hold``), since slew and load repair on the placed wires add 0.23 to
+0.27 mm2 to the 1.294 mm2 of synthesized cells (runs/release11.rst). The
+goal is open.
+
 The eight symbol-buffer banks stand in two rows of four near the south edge,
 with a channel of 70 um below the bottom row, their read ports (dout1, top
 edge) facing a shared channel in which the read data is registered and
@@ -829,9 +837,9 @@ tree's cells and the nets above the leaves are kept from repair.
 The table gives the budget of the path from the core_clk pin to the latest
 sink at ss with the 5% late derate, and the figures measured on that path
 of release 1.0's ECO layout on extracted wires (make clock-report, layout
-of commit 727d0e3). On release 1.1's layout (commit 45d8420) the latest
-sink is a lane flip-flop behind a gate copy, at 3.644 ns, and the skew is
-0.410 ns (runs/release11.rst, section 5).
+of commit 727d0e3). On the current layout (commit 007ed2f) the latest
+sink is a lane flip-flop behind a gate copy, at 3.650 ns, and the skew is
+0.436 ns (runs/release11.rst, section 5).
 
 =====================================  =========  ==========
 Stage                                  Budget     Measured
@@ -884,3 +892,17 @@ Signals use met1 to met4. The grid uses met4 (vertical) and met5
 (vccd1 and vssd1 on met4) are reached by met5 straps over the macros. The
 static IR drop is at most 3% per rail at the workload's power, with 10 mW
 taken for each SRAM.
+
+Power at the workload should be at most 305 mW, of which at most 55 mW in
+the clock trees, at the typical corner with the SRAMs' power taken from
+their typical view and the assumed 10 mW each (133.6 mW in all). The table
+gives the measured figures.
+
+=====================  ==============================  ==============================
+Figure                 Release 1.0 (signoff_release2)  Current layout (signoff_r11_final)
+=====================  ==============================  ==============================
+Power                  326.8 mW                        303.8 mW
+Clock trees            65.3 mW                         54.7 mW
+Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.23% (1df23bd)
+=====================  ==============================  ==============================
+

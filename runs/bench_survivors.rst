@@ -127,3 +127,26 @@ No.     Before             After
 The full mutant check was not run again, so the new count against the bars
 is not yet seen. The mutants were applied by hand as the check describes
 them, not through the check's own mutated netlist.
+
+5. Draw on the release 1.1 RTL
+==============================
+
+The sign-off run ``signoff_r11_record`` (runs/release11.rst, section 6)
+drew its mutants from the RTL of commit 34a1a24 and caught 28 of 30 and
+18 of 20, above the bars of 26 and 14. The survivors are 11 and 26, as
+before, 100, as before, and a new one:
+
+======  ===============================================================
+No.     Change
+======  ===============================================================
+109     rtl/wiener_interp_loader.sv:117, the saturation test
+        ``window_age[c] != 7'h7f`` stuck at 0, so a carrier's window
+        age stops counting between window closes
+======  ===============================================================
+
+The loader's RTL is release 1.0's; the new draw follows from the changed
+units elsewhere. By the code, with the age frozen a carrier's window stays
+fresh for the anchor poll past its age limit, and no run of the bench
+tells the two apart. This reason was read from the code and not shown by a
+run. The testbench is locked, so no run was added; the survivor stays
+listed here and in the README.

@@ -39,3 +39,6 @@ r11_new,eco,1,0.116,0.000,0.081,,,4956220,120243
 r11_dense,eco,1,0.062,0.000,0.097,,,4953993,120243
 r11_high,eco,1,0.175,0.000,0.112,,,4976526,118719
 r11_final,eco,1,0.176,0.000,0.093,,0,4973759,120911
+r11_port,eco,1,0.176,0.000,0.093,,0,4973763,120911
+r11_leaves,eco,1,0.176,0.000,0.084,,0,4974574,120911
+r11_hold,eco,1,0.177,0.000,0.135,,0,4981206,120911
