@@ -134,3 +134,83 @@ port's name after the stitch moved the port to its gated output, so the
 netlist writer renamed it and the netlist no longer matched the layout.
 The stitch now renames such a net (commit 1df23bd). The DEF of the rebuilt
 layout differs from the earlier one in that net's name alone.
+
+The sign-off run on the rebuilt layout (section 6) then failed the
+electrical check on cfg_rst_n alone: placement's setup repair had moved the
+first stage of its reset synchronizer in front of the port's buffer. The
+ECO now gives such a port a buffer beside its pin in its first round
+(commit 9ba174b). On the routed stage of commit 1df23bd it buffered
+cfg_rst_n and nothing else, and the layout came out with one cell more,
+the same setup and hold slack, the same clock reports and 4 um2 more cell
+area (run ``r11_port``).
+
+The same run failed the clock slew at the clock pins at the typical corner:
+155.6 ps against 150 ps at 62 of 20,533 pins, behind clkinv_4 leaves and
+copies of the energy shadows' gate whose sinks read up to 0.30 ns at ss on
+extracted wires. The ECO now gives a leaf or gate copy whose sinks read
+more than 0.24 ns at ss the next size, and a copy of the largest gate a
+twin for its farther half (commit b845c83). On the routed stage it
+changed 78 cells in its first round and converged in four, with setup
++0.176 ns and hold +0.084 ns, 1.671 mm2 of cells, and in make clock-report
+3.645 ns and 0.432 ns at ss, 1.406 ns and 0.200 ns at ff (run
+``r11_leaves``).
+
+Sign-off of that layout read hold +0.051 ns (shift at ff) where the flow
+read +0.084 ns, under release 1.0's +0.068 ns. The ECO now repairs hold
+under 0.10 ns to 0.12 ns (commit 007ed2f). On the routed stage it ends at
+setup +0.177 ns and hold +0.135 ns in the flow's reports, 1.678 mm2 of
+cells, and 3.650 ns and 0.436 ns at ss, 1.408 ns and 0.201 ns at ff in make
+clock-report (run ``r11_hold``). This is the current layout.
+
+6. Sign-off runs
+================
+
+Run ``signoff_r11_record`` was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in the working repository on the layout of commit
+1df23bd (before the ECO's port buffer, leaf and hold steps). Every own
+step passed (clock, lane and Gray reports, reset-sim, scan-sim, equiv,
+check-floorplan, route-check, handoff). The sign-off command's checks, in
+its own order:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (17 of 17), coverage, structure,
+         crossings, equiv, antenna, grid, gatesim (22 of 22), macros,
+         mutants, parasitics, slack (42 of 42), corners, placement, power,
+         rtl, exceptions, constrained, sdc, ir, lvs (11 of 11), drc (3 of 3)
+   FAIL  electrical   port_buffers: cfg_rst_n meets logic with no buffer
+   FAIL  clocks       slew at tt 155.63 ps (at most 150) at 62 pins
+   ERROR routing      openroad exited with -9 in one tile
+   OPEN  goals        cell_area_um2 1.670 mm2 (at most 1.55), listed
+   SIGNOFF FAIL: 25 passed; failed: routing, clocks, electrical; open: goals
+
+The electrical and clock slew failures are the layout's, and the ECO steps
+of section 5 mend them. The routing check's router was killed for memory:
+a continuous-integration run and two partial sign-off runs shared the
+machine with it, against the rule that a whole sign-off runs alone, so its
+verdict on this layout is not known. The record (runs/signoff.csv) was
+renewed by this run; its figures are those of the layout before the ECO
+steps, which move cell area by 0.5%, power by 0.2% and hold slack by
+0.061 ns (0.6% of the period).
+
+The current layout (commit 007ed2f, run ``r11_hold``) was then judged by
+the command's slack, clocks, electrical and power checks alone (run
+``signoff_r11_final``, ``--only``), and by the own steps equiv, scan-sim,
+route-check, reset-sim and the clock, lane and Gray reports, which all
+passed. The table gives the main figures of both runs against release 1.0's.
+
+==========================  ==============  ==============  ==============
+Figure                      Release 1.0     signoff_r11_    signoff_r11_
+                                            record          final
+==========================  ==============  ==============  ==============
+Setup slack, worst          +0.097 ns       +0.338 ns       +0.338 ns
+Hold slack, worst           +0.068 ns       +0.059 ns       +0.120 ns
+Clock slew, typical         125 ps          155.6 ps        135.4 ps
+scan_clk port skew, shift   1.163 ns        0.393 ns        0.398 ns
+Power at the workload       326.8 mW        303.2 mW        303.8 mW
+Clock tree power            65.3 mW         54.2 mW         54.7 mW
+Static drop VDD, VSS        0.20%, 0.23%    0.20%, 0.23%    --
+==========================  ==============  ==============  ==============
+
+DRC, LVS, the routing check and the remaining checks of the command were
+not run on the current layout; the release run does them.
