@@ -3,9 +3,9 @@
    specification.rst : Touba-DEMOD block specification
    ==========================================================================
 
-==========================================
+===========================================
 Touba-DEMOD burst demodulator specification
-==========================================
+===========================================
 
 1. Design
 =========
@@ -547,7 +547,7 @@ For a data symbol y = (yi, yq) with channel value H = (Hi, Hq), the lane forms
    G  = (Hi^2 + Hq^2) >> 16
    Mk = G Ek - 128 (zsi Sik + zsq Sqk)             for every used point k
 
-Mk is 16 times |y - h xk|^2 less |y|^2, where xk = Sk / 128 and h = H / 8.
+Mk is 16 times \|y - h xk\|^2 less \|y\|^2, where xk = Sk / 128 and h = H / 8.
 Half of the points are taken in each of the symbol's two cycles.
 
 9.3 LLRs
@@ -787,7 +787,7 @@ placement grid.
 The standard cells of the signed layout should take at most 1.55 mm2 (taps,
 fill and decap aside). Release 1.0 took 1.707 mm2 (run
 ``signoff_release2``), and the current layout takes 1.678 mm2 (run
-``r11_hold``), since slew and load repair on the placed wires add 0.23 to
+``r11_hold``; 1.6775e6 um2 in the sign-off run ``signoff_r11_record2``), since slew and load repair on the placed wires add 0.23 to
 0.27 mm2 to the 1.294 mm2 of synthesized cells (runs/release11.rst). The
 goal is open.
 
@@ -898,11 +898,11 @@ the clock trees, at the typical corner with the SRAMs' power taken from
 their typical view and the assumed 10 mW each (133.6 mW in all). The table
 gives the measured figures.
 
-=====================  ==============================  ==============================
-Figure                 Release 1.0 (signoff_release2)  Current layout (signoff_r11_final)
-=====================  ==============================  ==============================
+=====================  ==============================  ====================================
+Figure                 Release 1.0 (signoff_release2)  Current layout (signoff_r11_record2)
+=====================  ==============================  ====================================
 Power                  326.8 mW                        303.8 mW
 Clock trees            65.3 mW                         54.7 mW
-Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.23% (1df23bd)
-=====================  ==============================  ==============================
+Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.23%
+=====================  ==============================  ====================================
 

@@ -70,25 +70,25 @@ shown, in a folder of its own at four to eight threads. Cell area leaves
 out taps, fill and decap; power and clock power are the sign-off command's
 (``--only power``) on the ECO layout.
 
-===========  =====================================  ======  =======  =======  ===========  =====  =====
-Run          Change                                 Place   Setup    ECO      Insertion,   Power  Clock
-                                                    cells   buffers  cells    skew at ss   (mW)   (mW)
+===========  =====================================  ======  =======  =======  ============  ======  =====
+Run          Change                                 Place   Setup    ECO      Insertion,    Power   Clock
+                                                    cells   buffers  cells    skew at ss    (mW)    (mW)
                                                     (mm2)            (mm2)    (ns)
-===========  =====================================  ======  =======  =======  ===========  =====  =====
-r11_base     release 1.0 rebuilt                    1.668   42,739   1.707*   3.718, 0.498  326.8* 65.3*
-r11_rb       synthesis buffers removed first        1.626   36,440   --       4.170, 0.730  --     --
+===========  =====================================  ======  =======  =======  ============  ======  =====
+r11_base     release 1.0 rebuilt                    1.668   42,739   1.707*   3.718, 0.498  326.8*  65.3*
+r11_rb       synthesis buffers removed first        1.626   36,440   --       4.170, 0.730  --      --
                                                                               (tree stage)
-r11_speed    goal speed netlist, buffers removed    1.660   29,124   --       --            --     --
-r11_td       buffers removed, timing-driven         1.588   8,894    1.680    3.686, 0.390  320.6  63.2
+r11_speed    goal speed netlist, buffers removed    1.660   29,124   --       --            --      --
+r11_td       buffers removed, timing-driven         1.588   8,894    1.680    3.686, 0.390  320.6   63.2
              placement
-r11_period   new RTL, period 9.3 ns synthesis       1.667   11,873   1.711    4.140, 0.493  --     --
-r11_new      new RTL, medium synthesis, gate        1.582   10,113   1.653    3.629, 0.388  321.1  63.3
+r11_period   new RTL, period 9.3 ns synthesis       1.667   11,873   1.711    4.140, 0.493  --      --
+r11_new      new RTL, medium synthesis, gate        1.582   10,113   1.653    3.629, 0.388  321.1   63.3
              copies of 16
-r11_dense    as r11_new, density 0.72               1.569   9,484    1.650    3.722, 0.449  --     --
-r11_high     as r11_new, high effort                1.594   10,724   1.673    3.816, 0.374  --     --
-r11_final    as r11_new, clkinv_4 leaves, gated     1.593   12,722   1.670    3.644, 0.410  303.2  54.2
+r11_dense    as r11_new, density 0.72               1.569   9,484    1.650    3.722, 0.449  --      --
+r11_high     as r11_new, high effort                1.594   10,724   1.673    3.816, 0.374  --      --
+r11_final    as r11_new, clkinv_4 leaves, gated     1.593   12,722   1.670    3.644, 0.410  303.2   54.2
              configuration shadows
-===========  =====================================  ======  =======  =======  ===========  =====  =====
+===========  =====================================  ======  =======  =======  ============  ======  =====
 
 Figures marked * are release 1.0's sign-off run. A denser placement saved
 0.003 mm2 and cut setup slack after the ECO to +0.062 ns, and high effort
@@ -199,18 +199,64 @@ the command's slack, clocks, electrical and power checks alone (run
 route-check, reset-sim and the clock, lane and Gray reports, which all
 passed. The table gives the main figures of both runs against release 1.0's.
 
-==========================  ==============  ==============  ==============
-Figure                      Release 1.0     signoff_r11_    signoff_r11_
-                                            record          final
-==========================  ==============  ==============  ==============
-Setup slack, worst          +0.097 ns       +0.338 ns       +0.338 ns
-Hold slack, worst           +0.068 ns       +0.059 ns       +0.120 ns
-Clock slew, typical         125 ps          155.6 ps        135.4 ps
-scan_clk port skew, shift   1.163 ns        0.393 ns        0.398 ns
-Power at the workload       326.8 mW        303.2 mW        303.8 mW
-Clock tree power            65.3 mW         54.2 mW         54.7 mW
-Static drop VDD, VSS        0.20%, 0.23%    0.20%, 0.23%    --
-==========================  ==============  ==============  ==============
+==========================  ==============  ====================  ====================
+Figure                      Release 1.0     signoff_r11_record    signoff_r11_final
+==========================  ==============  ====================  ====================
+Setup slack, worst          +0.097 ns       +0.338 ns             +0.338 ns
+Hold slack, worst           +0.068 ns       +0.059 ns             +0.120 ns
+Clock slew, typical         125 ps          155.6 ps              135.4 ps
+scan_clk port skew, shift   1.163 ns        0.393 ns              0.398 ns
+Power at the workload       326.8 mW        303.2 mW              303.8 mW
+Clock tree power            65.3 mW         54.2 mW               54.7 mW
+Static drop VDD, VSS        0.20%, 0.23%    0.20%, 0.23%          --
+==========================  ==============  ====================  ====================
 
-DRC, LVS, the routing check and the remaining checks of the command were
-not run on the current layout; the release run does them.
+Run ``signoff_r11_record2`` then judged the current layout in full: ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh clone of commit
+16aecb7 into an empty build folder, with HOME set to an empty folder and
+nothing else running on the machine, from 00:08 to 02:40 (2 h 32 min). It
+rebuilt the ECO layout of run ``r11_hold`` byte for byte (7_eco.def sha256
+7eae8457216c4a66), passed every own step (11 of 11) and ended as below.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (17 of 17), coverage, structure,
+         crossings, equiv, antenna, mutants, placement, grid, parasitics,
+         electrical (19 of 19), macros, slack (42 of 42), gatesim (22 of
+         22), corners, power, rtl, exceptions, clocks (16 of 16),
+         constrained, sdc, ir, routing (6 of 6), lvs (11 of 11), drc (3 of 3)
+   OPEN  goals        5 of 6 items passed
+         fail cell_area_um2: 1.6775e+06 (at most 1.55e+06) [open: ...]
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN touba_demod (not signed off): 28 passed; open: goals;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal those of run ``signoff_r11_final`` wherever both read
+them, and the record (runs/signoff.csv) now holds the current layout's.
+
+==============================  =====================================
+Figure                          signoff_r11_record2
+==============================  =====================================
+Setup slack, func (ss)          +0.338 ns
+Setup slack, shift (ss)         +3.074 ns
+Hold slack, func (ff)           +0.144 ns
+Hold slack, shift (ff)          +0.120 ns
+Clock slew, typical             135.4 ps, 0 of 20,533 pins over
+scan_clk port skew, shift (ss)  0.398 ns (at most 1.2)
+Power at the workload           303.8 mW (clock trees 54.7 mW,
+                                SRAMs 133.6 mW assumed)
+Static drop VDD, VSS            0.20% (3.66 mV), 0.23% (4.06 mV)
+Coverage, lines and branches    100%, 98.6%
+Mutants, all and control        28 of 30, 18 of 20 (survivors 11, 26,
+                                100, 109)
+Routing                         0 of 186,530 nets open, 0 violations
+LVS                             532,144 instances, 186,997 nets, clean
+DRC                             236 rules, clean (SRAMs as the kit's
+                                black boxes, density not checked)
+Cell area                       1.678 mm2 (goal 1.55 mm2, open)
+==============================  =====================================
+
+The only item that keeps the run from SIGNOFF PASS is the cell area goal,
+which tb/pending lists. A release run on this layout would fail that open
+item under the release bars, so none was made, and release 1.0 stays the
+release.
