@@ -65,3 +65,25 @@ alone (run ``ci_clean_clone_2``). Every step passed in 22 minutes:
 Its ECO ended at round 6 with +0.082 ns setup and +0.085 ns hold, and its
 7_eco.def is byte for byte the one of run ``npc_swap``, which the sign-off
 run ``signoff_fourth_full`` passed.
+
+4. Again at commit f1dc81c
+==========================
+
+``.ci/run`` ran in a fresh clone of commit f1dc81c, the current layout's
+flow with the record of run ``signoff_r11_record2``, with an empty HOME, at
+eight threads and alone (run ``ci_clean_clone_3``). Every step passed in
+35 minutes:
+
+::
+
+   === ci-bench: PASS (390 s)
+   === ci-flow: PASS (1008 s)
+   === check-floorplan: PASS (44 s)
+   === ci-early: PASS (429 s)
+   === route-check: PASS (16 s)
+   === ci-equiv: PASS (195 s)
+   6 passed, 0 failed
+
+Its 7_eco.def is byte for byte the one of run ``r11_hold`` (sha256
+7eae8457216c4a66), which run ``signoff_r11_record2`` signed with only the
+cell area goal open.

@@ -45,3 +45,4 @@ r11_hold,eco,1,0.177,0.000,0.135,,0,4981206,120911
 signoff_r11_record,signoff,1,0.338,,0.059,,0,4973759,120911
 signoff_r11_final,signoff,1,0.338,,0.120,,,4981206,120911
 signoff_r11_record2,signoff,1,0.338,,0.120,,0,4981206,120911
+ci_clean_clone_3,eco,1,0.177,0.000,0.135,,0,4981206,120911
