@@ -183,9 +183,7 @@ if {$trunk_mode} {
     lappend skip_nets [[[$trunk_mux findITerm A0] getNet] getName]
 }
 set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -skip_nets $skip_nets
-clock_tree_synthesis -no_gate_clones \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+build_clock_trees $cts_max_skew $cts_max_slew $cts_cluster_size $cts_cluster_diameter
 report_cts -out_file [file join $reports cts_trees.rpt]
 if {$trunk_mode} {
     foreach leaf $trunk_leaves {
@@ -241,7 +239,7 @@ set cfg_mux_net [output_net [$block findInst u_cfg_clk_mux.u_mux] X]
 unset_dont_touch [get_cells u_cfg_clk_mux.u_mux]
 set cfg_delays {}
 for {set step 0} {$step < $cfg_delay_steps} {incr step} {
-    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+    set gap [expr {[clock_mean_arrival core_clk slow] - [clock_mean_arrival cfg_clk slow]}]
     puts [format "cts: cfg_clk arrives %.3f ns before core_clk" $gap]
     if {$gap < $cfg_balance_tolerance} break
     set cell [expr {$gap > $cfg_long_delay ? $cfg_long_delay_cell : $cfg_short_delay_cell}]
@@ -311,7 +309,7 @@ read_modes
 # ==============================================================================
 
 estimate_parasitics -placement
-with_case_lifted {repair_design -case_ports}
+with_case_lifted {repair_limits}
 detailed_placement
 
 # The builder aims at its slew on its own wire estimate, which the kit's

@@ -220,7 +220,7 @@ proc speed_clock_leaf {inst} {
 set round 0
 while 1 {
     set drc_report [file join $reports eco_drc_$round.rpt]
-    detailed_route -check_only -output_drc $drc_report
+    check_routes $drc_report
     set markers    [router_markers $drc_report]
     set setup      [sta::worst_slack -max]
     set hold       [sta::worst_slack -min]
@@ -263,7 +263,7 @@ while 1 {
     if {$round == $balance_round} {
         balance_clock_tree $clock_balance_skew $clock_balance_slew
     } elseif {$electrical} {
-        with_case_lifted {repair_design -case_ports}
+        with_case_lifted {repair_limits}
         lassign [repair_clock_slews] upsized split
         puts "eco: round $round, $upsized clock drivers upsized, $split clock nets split"
     }

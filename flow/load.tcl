@@ -53,10 +53,17 @@ if {![info exists read_constraints] || $read_constraints} {
 source [flow_input RC_SETTINGS]
 set_dont_use $dont_use_cells
 
-# Settings that only the layout program knows, which the make include names
+# Settings that only the layout program knows, which the make include names.
+# The hook file also gives the commands below in the program's own form;
+# a stage without them stops here rather than part way.
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     foreach hook $::env(LAYOUT_HOOKS) {
         source $hook
+    }
+}
+foreach command {repair_limits build_clock_trees check_routes write_mode_sdc clock_mean_arrival} {
+    if {[info commands $command] eq ""} {
+        error "load: no hook file gives $command (LAYOUT_HOOKS)"
     }
 }
 

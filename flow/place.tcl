@@ -64,7 +64,7 @@ set_max_fanout $place_max_fanout [current_design]
 buffer_ports
 
 estimate_parasitics -placement
-with_case_lifted {repair_design -case_ports}
+with_case_lifted {repair_limits}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -27,7 +27,7 @@ global_route -congestion_report_file [file join $reports route_congestion.rpt]
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-with_case_lifted {repair_design -case_ports}
+with_case_lifted {repair_limits}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

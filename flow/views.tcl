@@ -43,7 +43,7 @@ if {$view eq "layout"} {
     set_propagated_clock [all_clocks]
 
     foreach mode {func shift} {
-        write_sdc -mode $mode [file join $folder ${design_top}_$mode.sdc]
+        write_mode_sdc $mode [file join $folder ${design_top}_$mode.sdc]
     }
 
 # ==============================================================================
