@@ -95,6 +95,17 @@ Figures marked * are release 1.0's sign-off run. A denser placement saved
 gave no gain after layout, so neither was kept. Between runs of one setting
 the ECO cell area moves by about 0.02 mm2.
 
+Two further probes on the current layout's scan stage read the placement's
+own log for the cause. Global placement, timing-driven, adds 262,677 um2
+(+21.2%) in its slew, load and fanout repair, and the later setup repair
+changes little of the area (+17,019 um2, though it resizes 92,582 cells).
+The program's setting to give slack beyond the target to area (run
+``r11_spend``) cut the placed cells from 1.593 to 1.576 mm2 (1.0%) but
+took the placed worst slack from +0.309 to +0.046 ns, margin that the
+later stages use, and a power and area recovery pass after setup repair
+(run ``r11_recover``) changed no cell. Neither was taken further: neither
+reaches the 0.13 mm2 that the goal needs, and the first gives margin away.
+
 4. Clock power
 ==============
 
