@@ -87,3 +87,26 @@ eight threads and alone (run ``ci_clean_clone_3``). Every step passed in
 Its 7_eco.def is byte for byte the one of run ``r11_hold`` (sha256
 7eae8457216c4a66), which run ``signoff_r11_record2`` signed with only the
 cell area goal open.
+
+5. Again at commit f14dfd8
+==========================
+
+Commit f14dfd8 moved the layout program's own command forms from the
+flow's scripts into the hook file (tools/README.rst). ``.ci/run`` in a
+fresh clone of it, with an empty HOME, at eight threads (run
+``ci_clean_clone_4``), passed every step in 34 minutes:
+
+::
+
+   === ci-bench: PASS (413 s)
+   === ci-flow: PASS (1047 s)
+   === check-floorplan: PASS (33 s)
+   === ci-early: PASS (325 s)
+   === route-check: PASS (19 s)
+   === ci-equiv: PASS (184 s)
+   6 passed, 0 failed
+
+Its 7_eco.def is still byte for byte that of run ``r11_hold`` (sha256
+7eae8457216c4a66), and ``make views`` in the same clone then wrote the
+timing models, the SDC of both modes, the LEF and the netlist equal to
+those of the hand-off set of run ``signoff_r11_record2``, dates aside.

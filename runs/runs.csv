@@ -48,3 +48,4 @@ signoff_r11_record2,signoff,1,0.338,,0.120,,0,4981206,120911
 ci_clean_clone_3,eco,1,0.177,0.000,0.135,,0,4981206,120911
 r11_recover,place,1,0.309,0.000,,,,4936167,
 r11_spend,place,1,0.046,0.000,,,,4919613,
+ci_clean_clone_4,eco,1,0.177,0.000,0.135,,0,4981206,120911
