@@ -162,18 +162,11 @@ The placement stage made nearly all of it. The same script on the stages in
 between gives 1.6678 mm2 after placement (4_place.def, 174,756 cells),
 1.6721 after the clock trees, 1.6841 routed and 1.6857 after the ECO. The
 placement log (build/flow/4_place.log) shows the setup repair starting from
-7,088 failing endpoints, the worst of them 4.053 ns late:
-
-::
-
-      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |    TNS     |  Viol
-             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            | Endpts
-           0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.053 |    -7261.2 |   7088
-       final |   18758 |  138055 |    42739 |      0 |  1709 |    +4.4% |    0.245 |        0.0 |      0
-   [INFO RSZ-0059] Removed 18758 buffers.
-   [INFO RSZ-0040] Inserted 42739 buffers.
-   [INFO RSZ-0051] Resized 138055 instances: 108892 up, 0 up match, 29163 down, 0 VT
-   [INFO RSZ-9903] Rebuilt 18073 cones of logic; ...
+7,088 failing endpoints, the worst of them 4.053 ns late (total -7,261
+ns), and ending at +0.245 ns after removing 18,758 buffers, inserting
+42,739, resizing 138,055 cells (108,892 up, 29,163 down) and rebuilding
+18,073 cones of logic, for +4.4% of area (log excerpt in
+tools/log_excerpts.rst, section 1).
 
 The synthesized netlist itself already missed the 9.615 ns period by
 2.81 ns with ideal clocks and wires by fanout (total -4,407 ns), on paths of
@@ -216,7 +209,7 @@ paths, which the frozen RTL rules out. Neither was tried, so the saving is
 unknown.
 
 The layout program also notes that 2,281 synthesized buffers were placed as
-they came (GPL-9001), but the flow does not remove them before global
+they came, but the flow does not remove them before global
 placement. That is worth at most the 2,297 synthesized buffers' 0.0283 mm2,
 of which the repairs already removed 1,430 (0.0175 mm2).
 

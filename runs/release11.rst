@@ -44,8 +44,8 @@ Build                             Worst slack  Cells      Area       Reason
                                   (ns)                    (mm2)
 ================================  ===========  =========  =========  ================================
 Release 1.0 RTL, medium           -2.814       120,870    4.397      reference
-Release 1.0 RTL, high effort      -2.409       117,708    4.381      the program's hint FLOW-044
-Release 1.0 RTL, goal speed       -0.650       146,070    4.527      the program's hint FLOW-044
+Release 1.0 RTL, high effort      -2.409       117,708    4.381      synthesis log's hint (tools/log_excerpts.rst)
+Release 1.0 RTL, goal speed       -0.650       146,070    4.527      synthesis log's hint (tools/log_excerpts.rst)
 New lane RTL, medium              -2.441       120,587    4.399      reciprocal copies (L1)
 New lane RTL, high effort         -1.979       117,205    4.381      as above
 New lane RTL, goal speed          -0.515       150,827    4.556      as above, with the SNR loss flag
