@@ -110,3 +110,22 @@ Its 7_eco.def is still byte for byte that of run ``r11_hold`` (sha256
 7eae8457216c4a66), and ``make views`` in the same clone then wrote the
 timing models, the SDC of both modes, the LEF and the netlist equal to
 those of the hand-off set of run ``signoff_r11_record2``, dates aside.
+
+6. Again at commit eca96af
+==========================
+
+After the log excerpts moved into tools/, ``.ci/run`` in a fresh clone of
+commit eca96af, with an empty HOME, at eight threads and alone (run
+``ci_clean_clone_5``), passed every step in 33 minutes:
+
+::
+
+   === ci-bench: PASS (397 s)
+   === ci-flow: PASS (956 s)
+   === check-floorplan: PASS (24 s)
+   === ci-early: PASS (389 s)
+   === route-check: PASS (24 s)
+   === ci-equiv: PASS (167 s)
+   6 passed, 0 failed
+
+Its 7_eco.def is again that of run ``r11_hold`` (sha256 7eae8457216c4a66).

@@ -49,3 +49,4 @@ ci_clean_clone_3,eco,1,0.177,0.000,0.135,,0,4981206,120911
 r11_recover,place,1,0.309,0.000,,,,4936167,
 r11_spend,place,1,0.046,0.000,,,,4919613,
 ci_clean_clone_4,eco,1,0.177,0.000,0.135,,0,4981206,120911
+ci_clean_clone_5,eco,1,0.177,0.000,0.135,,0,4981206,120911
