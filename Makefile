@@ -14,7 +14,7 @@ KIT_DIR       := $(BUILD)/kit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan power-sources layout-picture clean
+.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan slew-census power-sources layout-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -36,13 +36,16 @@ LIB_FAST      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIBS     := $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS     := $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name).lef)
 
-# Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew limit
-# on address and mask pins, which no driver meets; the constraints hold a
-# limit of their own. The LEF gains a gate area on each input pin, so that
-# antenna repair protects the nets into the macros.
+# Run-time copies of the SRAM views. In the Liberty, the 0.04 ns slew limit
+# on address and mask pins, which no driver meets, becomes the views' own
+# default of 0.5 ns, so that repair and sign-off hold those pins to it pin by
+# pin (a deleted limit would leave them unchecked). The LEF gains a gate area
+# on each input pin, so that antenna repair protects the nets into the macros.
 $(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+	@if grep -q 'max_transition *: *0\.04' $@ || ! grep -q 'max_transition : 0.5 ;' $@; then \
+	    rm -f $@; echo "kit: address and mask slew limits not rewritten in $@"; exit 1; fi
 
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
@@ -248,6 +251,24 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_T
 # ==============================================================================
 # Checks and pictures
 # ==============================================================================
+
+# Slews of one timing-driven placement of the scan netlist before its repair,
+# and the area that repair to each limit takes (specification section 16.1)
+CENSUS_DIR    := $(BUILD)/census
+CENSUS_LIMITS := 0.5 0.75 1.0 1.5
+
+slew-census: $(FLOW_DIR)/3_scan.odb $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(CENSUS_DIR)
+	CENSUS_DIR=$(CENSUS_DIR) CENSUS_LIMITS="$(CENSUS_LIMITS)" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	STAGE_INPUT=$(FLOW_DIR)/3_scan.odb \
+	$(call layout_stage,scripts/slew_census.tcl,$(CENSUS_DIR)/census.log) > /dev/null 2>&1 || { tail -20 $(CENSUS_DIR)/census.log; exit 1; }
+	for limit in $(CENSUS_LIMITS); do \
+	    CENSUS_DIR=$(CENSUS_DIR) CENSUS_LIMIT=$$limit SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	    STAGE_INPUT=$(CENSUS_DIR)/census_placed.odb \
+	    $(call layout_stage,scripts/slew_census_repair.tcl,$(CENSUS_DIR)/census_repair_$$limit.log) > /dev/null 2>&1 || { tail -20 $(CENSUS_DIR)/census_repair_$$limit.log; exit 1; }; \
+	done
+	cat $(CENSUS_DIR)/census_counts.txt
+	for limit in $(CENSUS_LIMITS); do cat $(CENSUS_DIR)/census_repair_$$limit.txt || exit 1; done
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	DEF=$(FLOW_DIR)/4_place.def SRAM_LEFS="$(SRAM_LEFS)" \
