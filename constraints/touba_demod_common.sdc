@@ -12,11 +12,15 @@ set port_load    0.020
 set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
 set_load $port_load [all_outputs]
 
-# The kit's SRAM views limit address and mask slew to 0.04 ns, the end of
-# their own tables and beyond any driver. The flow reads copies without that
-# limit, and the library default of the same views (0.5 ns) is held on every
-# net instead, since OpenSTA takes a slew limit on ports and designs only.
-set_max_transition 0.5 [current_design]
+# Slew limits (specification section 16, slew limits). Data nets are held
+# to 1.0 ns, derived there from the standard cells' characterized range at
+# ss, the period, delay accuracy at slow edges and short-circuit power. The
+# SRAM address and mask pins are held to 0.5 ns by their own views, whose
+# 0.04 ns pin limit (the end of their tables, below what any cell drives)
+# the run-time copies rewrite to the views' default of 0.5 ns.
+# Clock nets are held by the trees' own slew settings in the layout flow and
+# by sign-off's 150 ps at the clock pins.
+set_max_transition 1.0 [current_design]
 
 # ==============================================================================
 # On-chip variation

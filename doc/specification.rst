@@ -806,6 +806,47 @@ fenced region at the west pins, with rx_fclk in the middle of the west lanes
 and its clock mux beside them. The lanes and the LLR output stand in the
 east.
 
+16.1 Slew limits
+----------------
+
+Data nets are held to a slew of at most 1.0 ns at ss, clock nets to 0.5 ns,
+and the SRAM address and mask pins to 0.5 ns. Fanout and capacitance limits
+are those of the constraints and the libraries, unchanged.
+
+- Characterized range. The standard cells' ss view (100 C, 1.60 V) limits
+  each output at 1.5 ns, and its delay tables take input slews of 0.63 and
+  1.77 ns as their last points below 5 ns. Sign-off's extraction has read
+  slews up to 18% above the layout flow's on the same wires, so the flow
+  repairs to 0.84 ns in its last stage and a net signed at 1.0 ns stays a
+  third under the library's limit.
+- Period. An input slew of 1.0 ns in place of 0.5 ns makes a following
+  inverter or buffer 0.11 to 0.14 ns slower at ss, against a core_clk period
+  of 9.615 ns; 1.0 ns is about a tenth of that period. Timing repair still
+  buffers every net on a path that misses.
+- Delay accuracy. Up to 0.63 ns a delay is read between close table points;
+  from there to 1.77 ns the tables interpolate linearly over one step, and
+  1.0 ns lies in its first third.
+- Short-circuit power. In the typical view, at which power is read, the
+  internal energy of an inverter or buffer rises 2 to 8% from an input slew
+  that is 0.5 ns at ss to one that is 1.0 ns at ss; in the ss view it barely
+  changes. Fewer repair buffers save more switching power than that costs,
+  and the power goals are read on the layout.
+- SRAM pins. The kit's SRAM views limit address and mask slew to 0.04 ns,
+  the end of their tables and below what any cell drives. The run-time
+  copies of the views rewrite that limit to the views' own default of
+  0.5 ns, so that repair and sign-off hold each of those pins to it.
+
+The limit was chosen once, from a census of one timing-driven placement of
+the current netlist before its repair (run ``slew_census`` in
+runs/release11.rst): 20,229 nets lay above 0.5 ns, 10,390 above 0.75 ns,
+6,399 above 1.0 ns and 2,851 above 1.5 ns, and slew, load and fanout repair
+to each of those limits added 0.158, 0.087, 0.061 and 0.041 mm2. At 1.0 ns
+the repair takes 0.020 mm2 more than the load and fanout limits take alone
+(the figure at 1.5 ns) and 0.097 mm2 less than at 0.5 ns; 0.75 ns would
+take 0.026 mm2 more again for a slew that lies in the same table step, and
+1.5 ns would leave nothing in hand under the library's own limit for the
+gap between the flow's extraction and sign-off's.
+
 17. Clock trees and test
 ========================
 

@@ -15,7 +15,8 @@ read_stage_parasitics 6_final
 
 # Sign-off's extraction read slews up to 18% above this flow's on the same
 # layout (1.074 against 0.91 ns at ss), so the ECO repairs to a tighter
-# limit than the constraints' 0.5 ns
+# limit than the constraints' 1.0 ns. The SRAM address and mask pins keep
+# their views' 0.5 ns.
 foreach mode {shift func} {
     set_mode $mode
     set_max_transition $eco_max_transition [current_design]

@@ -124,7 +124,10 @@ set place_remove_buffers 1
 set place_timing_driven 1
 set place_seed          1
 set place_max_fanout    24
-set setup_margin        0.0
+# Setup repair after placement aims 0.1 ns past the clock: with data nets
+# held to 1.0 ns, a placement repaired to +0.044 ns kept only +0.037 ns
+# through routing (run r12_slew), under the +0.097 ns of release 1.0
+set setup_margin        0.1
 
 # ==============================================================================
 # Clock trees
@@ -234,7 +237,7 @@ set filler_cells {
 # ==============================================================================
 
 set eco_rounds           3
-set eco_max_transition   0.42
+set eco_max_transition   0.84
 set eco_setup_margin     0.05
 # Sign-off read hold 0.033 ns below this flow's figure (0.051 against
 # 0.084 ns, shift at ff), so hold under eco_hold_floor is repaired too

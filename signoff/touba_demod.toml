@@ -38,9 +38,11 @@ sdc  = ["constraints/touba_demod_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The layout is made with run-time copies of the SRAM views: the LEF gains a
-# gate area on each input pin for antenna repair, and the Liberty loses the
-# 0.04 ns slew limit on address and mask pins. The kit has a typical view
-# only, which serves at every corner with the derates of the constraints.
+# gate area on each input pin for antenna repair, and in the Liberty the
+# 0.04 ns slew limit on address and mask pins becomes the views' default of
+# 0.5 ns, which the electrical check then holds pin by pin. The kit has a
+# typical view only, which serves at every corner with the derates of the
+# constraints.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -60,15 +62,6 @@ gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw
 slow    = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 fast    = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
-
-[[timing.macro_pin]]
-name   = ["u_symbol_buffer.u_bank*.u_macro/addr0*", "u_symbol_buffer.u_bank*.u_macro/addr1*",
-          "u_symbol_buffer.u_bank*.u_macro/wmask0*",
-          "u_pilot_store.u_pilot*.u_macro/addr0*", "u_pilot_store.u_pilot*.u_macro/addr1*",
-          "u_pilot_store.u_pilot*.u_macro/wmask0*",
-          "u_coef_store.u_coef*.u_macro/addr0*", "u_coef_store.u_coef*.u_macro/addr1*",
-          "u_coef_store.u_coef*.u_macro/wmask0*"]
-reason = "The kit's SRAM views limit address and mask slew to 0.04 ns, the end of their own characterization tables and below what any cell of the library drives. These pins are held to the 0.5 ns limit that the constraints set on every net."
 
 # ----------------------------------------------------------------------------
 # Power
