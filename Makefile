@@ -14,7 +14,7 @@ KIT_DIR       := $(BUILD)/kit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan slew-census power-sources layout-picture clean
+.PHONY: all synth floorplan pdn scan place cts route gds eco views picture check-floorplan slew-census sram-slew-probe power-sources layout-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -270,6 +270,18 @@ slew-census: $(FLOW_DIR)/3_scan.odb $(SRAM_LIBS) $(SRAM_LEFS)
 	cat $(CENSUS_DIR)/census_counts.txt
 	for limit in $(CENSUS_LIMITS); do cat $(CENSUS_DIR)/census_repair_$$limit.txt || exit 1; done
 
+# The SRAM address and mask pins' 0.5 ns slew limit on the ECO layout, and a
+# deliberately slow edge on the pin with the least slack, which the report
+# must name
+PROBE_DIR     := $(BUILD)/reports
+
+sram-slew-probe: $(FLOW_DIR)/7_eco.odb $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(PROBE_DIR)
+	PROBE_DIR=$(PROBE_DIR) PROBE_STAGE=7_eco PROBE_SLEW=0.8 SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	STAGE_INPUT=$(FLOW_DIR)/7_eco.odb \
+	$(call layout_stage,scripts/sram_slew_probe.tcl,$(PROBE_DIR)/sram_slew_probe.log) > /dev/null 2>&1 || { tail -5 $(PROBE_DIR)/sram_slew_probe.log; exit 1; }
+	tail -3 $(PROBE_DIR)/sram_slew_probe.txt
+
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	DEF=$(FLOW_DIR)/4_place.def SRAM_LEFS="$(SRAM_LEFS)" \
 	$(call view_script,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
@@ -407,7 +419,7 @@ include integration.mk
 
 .PHONY: signoff signoff-layout signoff-full
 
-SIGNOFF_STEPS := signoff-layout clock-report lane-report gray-report reset-sim scan-sim \
+SIGNOFF_STEPS := signoff-layout clock-report lane-report gray-report sram-slew-probe reset-sim scan-sim \
                  equiv check-floorplan route-check handoff signoff-full
 
 # Every step runs after a failure too. The reports and the netlist are held to
