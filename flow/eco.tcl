@@ -90,20 +90,26 @@ proc electrical_violations {} {
     return [llength $violators]
 }
 
-# Every input that switches needs a buffer of its own. Setup repair can move
+# Every port that switches needs a buffer of its own. Setup repair can move
 # a load of the port's buffer onto the port's net (cfg_rst_n, in the layout
-# of commit 1df23bd), so such a port gets a new buffer beside it.
+# of commit 1df23bd), and an output whose gate stands near its pin gets no
+# slew buffer (scan_out[15], run signoff_r12_record), so such a port gets a
+# new buffer beside it.
 proc unbuffered_ports {} {
     global case_values clock_ports
     set held [dict keys [dict get $case_values func]]
+    set buffers {__(buf|clkbuf|inv|clkinv|dly|clkdly|diode)}
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getSigType] ne "SIGNAL"} continue
         if {[$bterm getName] in [concat $held $clock_ports]} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
+        set direction [$bterm getIoType]
         foreach iterm [$net getITerms] {
-            if {![regexp {__(buf|clkbuf|inv|clkinv|dly|clkdly|diode)} [[[$iterm getInst] getMaster] getName]]} {
+            if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            if {$direction ni {INPUT OUTPUT}} continue
+            if {![regexp $buffers [[[$iterm getInst] getMaster] getName]]} {
                 lappend found $bterm
                 break
             }
@@ -118,11 +124,17 @@ proc buffer_port {bterm} {
     set net   [$bterm getNet]
     set name  [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] port_buffer_$name]
-    set output [odb::dbNet_create $block port_buffer_${name}_out]
-    foreach iterm [$net getITerms] {
-        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
-        $iterm disconnect
-        $iterm connect $output
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set output [odb::dbNet_create $block port_buffer_${name}_pin]
+        $bterm disconnect
+        $bterm connect $output
+    } else {
+        set output [odb::dbNet_create $block port_buffer_${name}_out]
+        foreach iterm [$net getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+            $iterm disconnect
+            $iterm connect $output
+        }
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
