@@ -184,7 +184,11 @@ set trunk_balance_tolerance 0.3
 set trunk_balance_slew    0.33
 set trunk_leaf_slew       0.20
 set trunk_balance_rounds  10
-set trunk_pad_gap         0.35
+# Branches up to 0.45 ns early take smaller cells, and only later ones a pad
+# cell: with pads from 0.35 ns, 462 pads held 4.4 mW and the trees drew
+# 55.1 mW of the workload's power (run r12_port), against 248 pads and
+# 52.2 mW here (run r12_pads), for a core_clk skew of 0.551 ns at ss
+set trunk_pad_gap         0.45
 
 # Receive capture tap and lane delays
 set cts_tap_buffer        sky130_fd_sc_hd__clkbuf_16
