@@ -109,6 +109,8 @@ signoff-layout    synthesis, every layout stage and build/flow/7_eco.gds
 clock-report      clock trees at ss and ff
 lane-report       receive lane offsets at ss and ff
 gray-report       Gray-pointer delay and skew at ss and ff
+sram-slew-probe   the SRAM address and mask pins' 0.5 ns slew limit, and a
+                  slow edge on one of them
 reset-sim         reset simulation of the RTL and the synthesized netlist
 scan-sim          scan shift through every chain of the layout netlist
 equiv             equivalence of the layout netlist with the RTL

@@ -14,39 +14,36 @@ Touba-DEMOD integration notes
 of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
 registers and ordering rules are in the interface document, and its
 function in the specification. The layout figures below come from the ECO
-layout of commit 727d0e3 (build/flow/7_eco.def), the layout of release 1.0,
-whose core_clk tree is built by design (specification, section 17), through
-``make eco``, ``make handoff`` and ``make clock-offset``. The figures of
-sign-off timing, power, static drop and wire length come from the sign-off
-command's release run ``signoff_release2`` (README, section 3) on the same
-layout, built from a fresh clone of commit 82458fb. The table gives the
-make target or run behind each kind of figure.
+layout of commit 280d51f (build/flow/7_eco.def, run ``r12_pads``), the
+candidate for release 1.1, whose core_clk tree is built by design
+(specification, section 17), through ``make eco``, ``make handoff`` and
+``make clock-offset``. The figures of sign-off timing, power, static drop
+and wire length come from the sign-off command's recorded run
+``signoff_r12_record`` on the same layout. The table gives the make target
+or run behind each kind of figure.
 
-The notes describe release 1.0, which is the release. The current layout
-(commit 007ed2f, the candidate for release 1.1, not released) keeps the
-outline, the pins and the port budgets. On it ``make clock-offset`` allows
-cfg_clk at most 0.332 ns earlier and at most 0.259 ns later than core_clk
-(the lesser of ss and ff), against 0.145 and 0.248 ns here, and the
-core_clk insertion is 3.650 ns at ss and 1.408 ns at ff. Its power, drop
-and sign-off slack stand in the README, section 1.
+The candidate is not released. It keeps the outline, the pins and the
+port budgets of release 1.0 (layout of commit 727d0e3, run
+``signoff_release2``). Release 1.0's figures are quoted below only where
+they differ in a way that the chip must plan for.
 
 ===========================  ==============================================
 Figures                      Made by
 ===========================  ==============================================
 pin table (doc/pins.csv)     ``make pin-table`` (scripts/pin_table.py)
 clock offset, port timing    ``make clock-offset`` (scripts/clock_offset.tcl),
-at the pins                  layout of commit 727d0e3, reports in
+at the pins                  layout of commit 280d51f, reports in
                              build/integration
 clock insertion, receive     ``make handoff`` (the reports of
 lane timing                  ``make clock-report`` and ``make lane-report``),
-                             layout of commit 727d0e3
-timing model, abstract,      ``make handoff``, layout of commit 727d0e3
+                             layout of commit 280d51f
+timing model, abstract,      ``make handoff``, layout of commit 280d51f
 hand-off SDC
-sign-off slack, power,       sign-off run ``signoff_release2``, layout of
-static drop, wire length     commit 727d0e3
+sign-off slack, power,       sign-off run ``signoff_r12_record``, layout of
+static drop, wire length     commit 280d51f
 port and crossing slack      ``make interface-slack``
 (sections 4.2 and 5)         (scripts/interface_slack.py) on the timing
-                             tables of run ``signoff_release2``
+                             tables of run ``signoff_r12_record``
 ===========================  ==============================================
 
 The hand-off set is built by ``make handoff`` from the same layout, in
@@ -84,18 +81,18 @@ outside the outline, so the block asks for no halo of its own.
 ----------
 
 The layers are used as listed below, as read from the layout's DEF. The
-wire lengths are those of run ``signoff_release2`` on the layout of
-commit 727d0e3. Signal routing stops at met4, and met5 carries only the VDD
-and VSS straps.
+wire lengths are those of the routing check of run ``signoff_r12_record``
+on the layout of commit 280d51f. Signal routing stops at met4, and met5
+carries only the VDD and VSS straps.
 
 =======  ==========================================================  ============
 Layer    Use in the block                                            Signal wire
 =======  ==========================================================  ============
 li1      inside the cells, and the vias down to cell pins only       0
-met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,750 mm
-met2     signal routing, north and south pins                        2,253 mm
-met3     signal routing, clock trees, east and west pins             2,096 mm
-met4     signal routing, clock trees, vertical supply straps         1,038 mm
+met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,451 mm
+met2     signal routing, north and south pins                        2,081 mm
+met3     signal routing, clock trees, east and west pins             1,905 mm
+met4     signal routing, clock trees, vertical supply straps         906 mm
          (1.6 um wide, 27.14 um pitch), SRAM supply pins
 met5     VDD and VSS straps and pins only (section 8.1)              0
 =======  ==========================================================  ============
@@ -130,8 +127,9 @@ is a rectangle at the edge, 2.0 um deep into the block, 0.28 um wide on
 met2 and 0.30 um wide on met3. Positions are pin centres along the edge.
 The per-pin table, with every pin's side, layer, centre and size, is
 doc/pins.csv, which ``make pin-table`` writes from the layout's DEF. The
-pins and the outline are the same on the layouts of commits 4f60e44 and
-727d0e3.
+table of the layout of commit 280d51f gives every pin the same side,
+layer, centre and size as release 1.0's table (commit 727d0e3), and the
+die and rows are the same.
 
 ======  =====  ===  ===  =====  ========================  ===============================
 Side    Pins   In   Out  Layer  Span along the edge (um)  Groups
@@ -207,47 +205,50 @@ slack from cfg_clk to core_clk and hold slack from core_clk to cfg_clk. An
 earlier one costs hold slack from cfg_clk to core_clk and setup slack from
 core_clk to cfg_clk.
 
-``make clock-offset`` on the layout of commit 727d0e3 measures the worst
+``make clock-offset`` on the layout of commit 280d51f measures the worst
 register-to-register path in each direction at ss and ff, on the layout's
 own extracted parasitics. The table also gives the worst crossing path in
-the timing tables of run ``signoff_release2`` on the same layout, which
+the timing tables of run ``signoff_r12_record`` on the same layout, which
 extracts its own parasitics (``make interface-slack``). All figures include
 the uncertainties of section 4.1.
 
 =====================  ======  =============  =============  ============  ============
 Path                   Check   ss,            ff,            ss,           ff,
                                clock-offset,  clock-offset,  sign-off,     sign-off,
-                               727d0e3        727d0e3        727d0e3       727d0e3
+                               280d51f        280d51f        280d51f       280d51f
 =====================  ======  =============  =============  ============  ============
-cfg_clk to core_clk    setup   0.455          6.571          0.653         6.619
-cfg_clk to core_clk    hold    0.845          0.191          0.758         0.145
-core_clk to cfg_clk    setup   3.942          7.595          3.967         7.583
-core_clk to cfg_clk    hold    1.061          0.248          1.083         0.265
+cfg_clk to core_clk    setup   1.070          6.882          1.221         6.932
+cfg_clk to core_clk    hold    1.067          0.345          0.987         0.299
+core_clk to cfg_clk    setup   4.689          7.772          4.718         7.754
+core_clk to cfg_clk    hold    1.091          0.261          1.107         0.278
 =====================  ======  =============  =============  ============  ============
 
-The worst paths run from the register file into the core's host read data
-and shadow registers (u_axi_regs.reg_class to u_core_config.host_rdata,
-u_axi_regs.reg_points to u_core_config.sh_point), and from the core's
-status and host read data registers back to the AXI read data register
-(u_core_config.st_pilot_ptr, u_core_config.core_up and
-u_core_config.host_rdata to u_axi_regs.s_axi_rdata). None passes through an
-SRAM. The allowed offset below takes the lesser of the two figures for
-each check, so that it holds on both extractions.
+The worst paths run from the register file into the core's host
+acknowledge, coefficient write and shadow registers (u_axi_regs.reg_class
+to u_core_config.host_ack, u_axi_regs.host_wdata to
+u_core_config.coef_h_wdata, u_axi_regs.reg_points to
+u_core_config.sh_point), and from the core's acknowledge, status and host
+read data registers back to the AXI registers (u_core_config.host_ack,
+u_core_config.host_rdata and u_core_config.st_snr_lost to
+u_axi_regs.s_axi_rdata, u_core_config.core_up to u_axi_regs.host_wdata).
+None passes through an SRAM. The allowed offset below takes the lesser of
+the two figures for each check, so that it holds on both extractions.
 
 =============================================  ========  ========  ========
 Offset of the cfg_clk edge against core_clk's  ss        ff        Both
 =============================================  ========  ========  ========
-cfg_clk later, at most                         0.455 ns  0.248 ns  0.248 ns
-cfg_clk earlier, at most                       0.758 ns  0.145 ns  0.145 ns
+cfg_clk later, at most                         1.070 ns  0.261 ns  0.261 ns
+cfg_clk earlier, at most                       0.987 ns  0.299 ns  0.299 ns
 =============================================  ========  ========  ========
 
 The chip must therefore hold the cfg_clk rising edge at its pin between
-0.145 ns before and 0.248 ns after the core_clk rising edge at its pin, at
+0.299 ns before and 0.261 ns after the core_clk rising edge at its pin, at
 both corners. Both bounds are hold checks at ff. The later bound is the
 hold check from core_clk to cfg_clk, and the earlier bound is the hold
-check from cfg_clk to core_clk. Both are met most easily by deriving the
-two clocks from one source and routing them as a matched pair to the
-adjacent pins of section 3.2.
+check from cfg_clk to core_clk. Release 1.0 allowed 0.145 ns earlier and
+0.248 ns later, so a chip that meets release 1.0's bounds meets these. Both
+bounds are met most easily by deriving the two clocks from one source and
+routing them as a matched pair to the adjacent pins of section 3.2.
 
 4.3 Receive window
 ------------------
@@ -255,7 +256,7 @@ adjacent pins of section 3.2.
 The front end launches a symbol on every rx_fclk edge, and the symbol is
 valid at the block pins from 2.0 ns before to 2.0 ns after the next edge,
 which samples it (the specification, section 4). The block needs less than
-that window. The lane report of the layout of commit 727d0e3
+that window. The lane report of the layout of commit 280d51f
 (``make handoff``, as ``make lane-report`` writes it) gives the worst lane
 slack against that 2.0 ns window, so the window that the block needs at its
 pins is 2.0 ns less the slack on each side.
@@ -264,17 +265,17 @@ pins is 2.0 ns less the slack on each side.
 Corner  Worst setup slack           Worst hold slack            Valid before the  Valid after the
                                                                 edge, needed      edge, needed
 ======  ==========================  ==========================  ================  ================
-ss      1.183 ns (rx_valid,         1.335 ns (rx_i[2], falling  0.817 ns          0.665 ns
-        falling edge capture)       edge capture)
-ff      1.606 ns (rx_valid,         1.740 ns (rx_i[2], falling  0.394 ns          0.260 ns
-        falling edge capture)       edge capture)
+ss      1.208 ns (rx_q[7], falling  1.376 ns (rx_q[3], falling  0.792 ns          0.624 ns
+        edge capture)               edge capture)
+ff      1.624 ns (rx_q[7], falling  1.755 ns (rx_q[3], falling  0.376 ns          0.245 ns
+        edge capture)               edge capture)
 ======  ==========================  ==========================  ================  ================
 
 Between the package pins and the block pins, the chip may therefore shift
-any lane against rx_fclk by at most 1.183 ns later or 1.335 ns earlier, on
+any lane against rx_fclk by at most 1.208 ns later or 1.376 ns earlier, on
 either edge, out of the 2.0 ns window that the front end guarantees. The
 data delay inside the block less the clock's insertion lies between
--0.775 and -0.217 ns at ss and between -0.296 and -0.041 ns at ff, within
+-0.719 and -0.248 ns at ss and between -0.278 and -0.059 ns at ff, within
 the -1.0 to +0.7 ns of the specification, section 17. rx_fclk is
 asynchronous to the other clocks, so its phase against them does not
 matter.
@@ -286,37 +287,38 @@ The core_clk tree is built by design (the specification, section 17). A
 root inverter stands beside the clock mux, next to the core_clk pin at the
 south edge, and drives a trunk of inverters at the centroids of groups of
 sinks of equal count. Taps and leaves of bounded count, and copies of the
-equalizer lane's clock gate for at most 8 of its gated flip-flops each, end
-every branch after the same number of inverters.
+clock gates of the equalizer lane and of the configuration's point and
+energy shadows for at most 16 gated flip-flops each, end every branch after
+the same number of inverters.
 
 The block's reports count clock arrival from an ideal edge at the source,
 through the driving cell that the constraints put on every input
 (sky130_fd_sc_hd__buf_4). ``make clock-offset`` measures that cell's delay
-to the first cell on the clock net as 0.034 to 0.037 ns at ss and 0.013 to
-0.015 ns at ff for core_clk, and as 0.141 to 0.156 ns and 0.061 to
+to the first cell on the clock net as 0.036 to 0.039 ns at ss and 0.014 to
+0.015 ns at ff for core_clk, and as 0.141 to 0.155 ns and 0.061 to
 0.067 ns for cfg_clk. The difference follows the pins' load, 0.008 pF on
 core_clk and 0.043 pF on cfg_clk in the timing model. The insertion figures
 below are the late latencies of the clock report on the layout of commit
-727d0e3 (``make handoff``), for the earliest and the latest sink and for
+280d51f (``make handoff``), for the earliest and the latest sink and for
 the registers on each interface's port paths.
 
 =========  ======  ======================================  ===========================
 Clock      Corner  Late latency, earliest to latest sink   Port registers, mean
                                                            (earliest to latest)
 =========  ======  ======================================  ===========================
-core_clk   ss      3.220 to 3.718 ns (18,683 flops and     LLR 3.390 (3.293 to 3.427),
-                   26 SRAM clock pins)                     SNR 3.415 (3.297 to 3.531)
-core_clk   ff      1.213 to 1.433 ns                       LLR 1.295 (1.244 to 1.313),
-                                                           SNR 1.290 (1.245 to 1.341)
-cfg_clk    ss                                              AXI 3.329 (3.295 to 3.363)
-cfg_clk    ff                                              AXI 1.257 (1.243 to 1.269)
-rx_fclk    ss      2.135 to 2.179 ns (56 capture flops)
-rx_fclk    ff      0.760 to 0.783 ns
+core_clk   ss      3.113 to 3.664 ns (18,743 flops and     LLR 3.319 (3.270 to 3.407),
+                   26 SRAM clock pins)                     SNR 3.229 (3.113 to 3.394)
+core_clk   ff      1.158 to 1.399 ns                       LLR 1.262 (1.236 to 1.293),
+                                                           SNR 1.230 (1.186 to 1.291)
+cfg_clk    ss                                              AXI 3.299 (3.273 to 3.331)
+cfg_clk    ff                                              AXI 1.266 (1.256 to 1.280)
+rx_fclk    ss      2.090 to 2.109 ns (56 capture flops)
+rx_fclk    ff      0.743 to 0.768 ns
 =========  ======  ======================================  ===========================
 
-The SRAM clock pins lie between 3.275 and 3.576 ns at ss and between 1.224
-and 1.332 ns at ff. The core_clk insertion of 3.718 ns at ss is within the
-4.0 ns of the specification, section 17, and the skew of 0.498 ns within
+The SRAM clock pins lie between 3.154 and 3.449 ns at ss and between 1.193
+and 1.297 ns at ff. The core_clk insertion of 3.664 ns at ss is within the
+4.0 ns of the specification, section 17, and the skew of 0.551 ns within
 its 0.6 ns.
 
 The chip's tree sees each of the core_clk and cfg_clk pins as one sink. The
@@ -324,8 +326,8 @@ port budgets of section 5 count from the mean clock arrival at the block's
 registers, and the registers on every interface's port paths stand within
 0.25 ns of their own mean. The chip's registers that exchange data with the
 block should therefore be clocked at the port registers' latency less the
-driving cell, which is 3.35 ns (LLR), 3.38 ns (SNR) and 3.17 ns (AXI) at
-ss, and 1.28, 1.28 and 1.19 ns at ff.
+driving cell, which is 3.28 ns (LLR), 3.19 ns (SNR) and 3.14 ns (AXI) at
+ss, and 1.25, 1.22 and 1.20 ns at ff.
 
 4.5 Timing model against the block's timing
 -------------------------------------------
@@ -334,29 +336,30 @@ The chip's timer reads the Liberty models of ``make handoff``
 (build/handoff/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
 arcs (min_clock_tree_path and max_clock_tree_path) are read at the pin
 transition that the constraints' driving cell gives at the model's pin
-capacitance (core_clk 0.061 ns at ss and 0.025 ns at ff, rx_fclk 0.299 and
-0.130 ns). They compare with the block's own reports as follows.
+capacitance (core_clk 0.065 ns at ss and 0.026 ns at ff, rx_fclk 0.314 and
+0.137 ns). They compare with the block's own reports as follows.
 
 =========  ======  =====================  =====================  ===============
 Clock      Corner  Model, earliest and    Block, earliest and    Block less
                    latest (ns)            latest (ns)            model (ns)
 =========  ======  =====================  =====================  ===============
-core_clk   ss      3.032, 3.506           3.220, 3.718           +0.188, +0.212
-core_clk   ff      1.142, 1.351           1.213, 1.433           +0.071, +0.082
-rx_fclk    ss      1.614, 1.902           2.135, 2.179           +0.521, +0.277
-rx_fclk    ff      0.578, 0.688           0.760, 0.783           +0.182, +0.095
+core_clk   ss      2.928, 3.453           3.113, 3.664           +0.185, +0.211
+core_clk   ff      1.089, 1.319           1.158, 1.399           +0.069, +0.080
+rx_fclk    ss      1.765, 2.055           2.090, 2.109           +0.325, +0.054
+rx_fclk    ff      0.630, 0.747           0.743, 0.768           +0.113, +0.021
 =========  ======  =====================  =====================  ===============
 
 The model gives the nominal delay from the pin, and the block's reports add
 the driving cell and the 5% late derate of the constraints. For core_clk
-this accounts for the whole difference, since 3.506 x 1.05 + 0.037 = 3.718
-ns at ss, and 1.351 x 1.05 + 0.015 = 1.434 ns at ff against the 1.433 ns of
-the report. The rx_fclk rows compare all of rx_fclk's registers in the
-model with the capture flops alone in the report, so their earliest figures
-differ by more. cfg_clk's model range is 2.940 to 3.082 ns at ss and 1.099
-to 1.159 ns at ff. The model's minimum period of core_clk is 9.571 ns at
-ss, 0.044 ns under the period of 9.615 ns, the same margin as the worst
-func setup slack that the hand-off SDC check reads at ss.
+this accounts for the whole difference, since 3.453 x 1.05 + 0.039 = 3.665
+ns at ss against the 3.664 ns of the report, and 1.319 x 1.05 + 0.015 =
+1.400 ns at ff against 1.399 ns. The rx_fclk rows compare all of rx_fclk's
+registers in the model with the capture flops alone in the report, so their
+figures differ by more at the earliest sink and by less at the latest.
+cfg_clk's model range is 2.923 to 3.053 ns at ss and 1.112 to 1.157 ns at
+ff. The model's minimum period of core_clk is 9.312 ns at ss, 0.303 ns
+under the period of 9.615 ns, the same margin as the worst func setup slack
+that the hand-off SDC check reads at ss.
 
 The port arcs of the model are compared below with the same figures from
 the flat timing of the layout, which ``make clock-offset`` gives for the
@@ -370,26 +373,30 @@ load on outputs.
 Interface  Figure               Worst pin                 ss      ss      ss      ff      ff      ff
                                                           model   block   diff.   model   block   diff.
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
-East       input setup          llr_ready                 1.032   1.325   +0.293  0.169   0.467   +0.298
-East       input hold           llr_ready                 2.403   2.452   +0.049  0.962   1.012   +0.050
-East       clock to out, max    llr_data[9]               4.888   5.139   +0.251  1.775   1.867   +0.092
-East       clock to out, min    llr_data[24]              4.306   4.104   -0.202  1.589   1.512   -0.077
-North      input setup          snr_ready                 1.835   2.134   +0.299  0.405   0.705   +0.300
-North      input hold           snr_ready                 2.357   2.408   +0.051  0.928   0.978   +0.050
-North      clock to out, max    snr_data[9]               7.363   7.760   +0.397  2.577   2.717   +0.140
-North      clock to out, min    snr_valid                 4.721   4.492   -0.229  1.714   1.631   -0.083
-AXI        input setup          s_axi_wvalid              0.597   0.998   +0.401  0.046   0.447   +0.401
-AXI        input hold           s_axi_wdata[23]           2.264   2.312   +0.048  0.912   0.961   +0.049
-AXI        clock to out, max    s_axi_bvalid              5.586   5.867   +0.281  1.991   2.091   +0.100
-AXI        clock to out, min    s_axi_rdata[11] (ss),     4.423   4.278   -0.145  1.606   1.543   -0.063
-                                s_axi_rdata[9] (ff)
+East       input setup          llr_ready                 1.158   1.459   +0.301  0.092   0.392   +0.300
+East       input hold           llr_ready                 2.081   2.130   +0.049  0.833   0.882   +0.049
+East       clock to out, max    llr_data[6] (ss),         5.028   5.291   +0.263  1.811   1.907   +0.096
+                                llr_data[18] (ff)
+East       clock to out, min    llr_data[29]              4.344   4.137   -0.207  1.563   1.488   -0.075
+North      input setup          snr_ready                 1.467   1.767   +0.300  0.216   0.517   +0.301
+North      input hold           snr_ready                 1.070   1.119   +0.049  0.512   0.562   +0.050
+North      clock to out, max    snr_data[9]               7.573   7.950   +0.377  2.570   2.701   +0.131
+North      clock to out, min    snr_data[13]              6.232   5.941   -0.291  2.223   2.116   -0.107
+AXI        input setup          s_axi_bready (ss),        0.756   1.158   +0.402  0.100   0.500   +0.400
+                                s_axi_wvalid (ff)
+AXI        input hold           s_axi_araddr[6] (ss),     2.311   2.264   -0.047  0.984   1.028   +0.044
+                                s_axi_araddr[9] (ff)
+AXI        clock to out, max    s_axi_rdata[1]            5.977   6.305   +0.328  2.124   2.242   +0.118
+AXI        clock to out, min    s_axi_rvalid              4.519   4.318   -0.201  1.654   1.578   -0.076
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
 
 The setup and hold arcs differ by the clock uncertainty, which the model
 leaves out (0.3 ns of setup on core_clk, 0.4 ns on cfg_clk and 0.05 ns of
-hold). The clock-to-output arcs are nominal in the model and differ by the
-5% derate, late or early, within 0.08 ns (4.888 x 1.05 = 5.132 ns against
-5.139 ns). The chip's timer comes to the block's own figures when it gives
+hold). Only the hold arc of s_axi_araddr[6], a pin of 0.127 pF, asks more
+in the model than in the block at ss (by 0.047 ns), which errs on the safe
+side. The clock-to-output arcs are nominal in the model and differ by the
+5% derate, late or early, within 0.03 ns (5.028 x 1.05 = 5.279 ns against
+5.291 ns). The chip's timer comes to the block's own figures when it gives
 core_clk and cfg_clk at least the uncertainties of section 4.1 and derates
 the block's instance by 5%, as the block's constraints do. Without them the
 model is optimistic by the differences in the table. The models cover the
@@ -404,14 +411,14 @@ For the synchronous interfaces a budget counts from the mean clock arrival
 at the block's registers (section 4.4). The constraints take it from the
 sign-off command's helper (at_mean_arrival), which refers each budget to
 the register nearest that mean at every corner. On the layout of commit
-727d0e3 the hand-off SDC (``make handoff``) names the registers found at
-ss, u_pilot_estimator.u_power.low_square[5][11] for core_clk,
-u_axi_regs.reg_points[889] for cfg_clk and
-gen_lane[0].u_eq_lane.u_min.odd_2[19] for scan_clk. An input budget
-of 4.3 ns gives the chip 4.3 ns from that mean to valid data at the block
-pin, and the block takes the rest of the period. An output budget of 4.3 ns
-leaves the chip 4.3 ns from the block pin to its capturing register, setup
-included.
+280d51f the hand-off SDC (``make handoff``) names the registers found at
+ss, gen_lane[0].u_eq_lane.gen_scale[3].u_scale.dt[15] for core_clk,
+u_axi_regs.reg_points[165] for cfg_clk and
+u_pilot_estimator.u_power.high_square[4][4] for scan_clk. An input
+budget of 4.3 ns gives the chip 4.3 ns from that mean to valid data at the
+block pin, and the block takes the rest of the period. An output budget of
+4.3 ns leaves the chip 4.3 ns from the block pin to its capturing register,
+setup included.
 
 ================  ====================  ==========  =============  ===========  ===========================
 Interface         Pins                  Clock       Input max,     Output max,  Counted from
@@ -435,47 +442,47 @@ Resets            core_rst_n,           none        5.0 from the                
 The slack that the block kept inside these budgets is below, as the worst
 slack at an endpoint whose worst path starts at an input of the interface,
 or at an output of it. The figures are those of the timing tables of run
-``signoff_release2`` on the layout of commit 727d0e3, as
+``signoff_r12_record`` on the layout of commit 280d51f, as
 ``make interface-slack`` reads them.
 
 ================  =========  ========  ========  =======  =======
 Interface         Direction  Setup ss  Setup ff  Hold ss  Hold ff
 ================  =========  ========  ========  =======  =======
-LLR stream        in         0.664     3.577     0.584    0.136
-LLR stream        out        3.283     4.423     0.962    0.304
-SNR report        in         0.272     3.815     0.655    0.185
-SNR report        out        1.120     4.051     1.370    0.420
-AXI4-Lite         in         5.393     7.953     0.635    0.151
-AXI4-Lite         out        6.581     8.342     1.354    0.412
-Receive lanes     in         1.213     1.617     1.277    1.717
-Scan, shift mode  in         10.579    11.302    0.856    0.259
-Scan, shift mode  out        27.025    30.172    1.317    0.421
+LLR stream        in         0.615     3.688     0.772    0.220
+LLR stream        out        3.036     4.343     1.087    0.312
+SNR report        in         0.756     4.035     1.855    0.579
+SNR report        out        1.091     4.067     2.861    0.934
+AXI4-Lite         in         5.377     7.917     0.789    0.195
+AXI4-Lite         out        5.987     8.151     1.413    0.444
+Receive lanes     in         1.263     1.643     1.331    1.735
+Scan, shift mode  in         9.943     11.072    0.805    0.216
+Scan, shift mode  out        26.220    29.917    1.420    0.454
 ================  =========  ========  ========  =======  =======
 
 Hold is the margin that the chip must keep at the block's ports. Every
 input with a budget must hold its data until the block's mean clock arrival
 (the input minimum of 0.0 ns) at both corners. The block's own hold slack
-above that was as little as 0.136 ns (llr_ready at ff) in run
-``signoff_release2`` on the layout of commit 727d0e3, and the hand-off SDC
-check finds no func hold path below 0.104 ns at ff on its own extraction
-(``make handoff``). None of that margin can be lent to the
-chip. From the clock pin, the block needs its inputs held 2.452 ns at ss
-and 1.012 ns at ff after the core_clk edge (llr_ready), 2.408 and 0.978 ns
-for snr_ready, and 2.312 and 0.961 ns after the cfg_clk edge for the AXI
-inputs (``make clock-offset`` on the layout of commit 727d0e3). A chip
-register that launches into the block meets these when its clock to output
-and wire delay are at least as long as its clock comes early against the
-block's mean arrival.
+above that was as little as 0.195 ns (s_axi_araddr[6] at ff) in run
+``signoff_r12_record`` on the layout of commit 280d51f, and the hand-off
+SDC check finds no func hold path below 0.166 ns at ff on its own
+extraction (``make handoff``). None of that margin can be lent to the
+chip. From the clock pin, the block needs its inputs held 2.130 ns at ss
+and 0.882 ns at ff after the core_clk edge (llr_ready), 1.119 and 0.562 ns
+for snr_ready, and 2.264 and 1.028 ns after the cfg_clk edge for the AXI
+inputs (s_axi_araddr[6] at ss and s_axi_araddr[9] at ff,
+``make clock-offset`` on the layout of commit 280d51f). A chip register that launches into the block meets these when
+its clock to output and wire delay are at least as long as its clock comes
+early against the block's mean arrival.
 
 On outputs, the block held its data until its mean arrival plus at least
-0.304 ns (llr_data[24] at ff) in run ``signoff_release2`` on the layout
-of commit 727d0e3. From the clock pin, the outputs of the layout of commit
-727d0e3 change no earlier than 4.104 ns at ss and 1.512 ns at ff after the
-core_clk edge (llr_data), 4.492 and 1.631 ns for the SNR report, and 4.278
-and 1.543 ns after the cfg_clk edge for the AXI outputs
-(``make clock-offset``). The budget counts none of that, so the chip's wire
-delay to its capturing register must cover that register's hold time and
-its skew against the mean.
+0.312 ns (llr_data[29] at ff) in run ``signoff_r12_record`` on the layout
+of commit 280d51f. From the clock pin, the outputs of that layout change
+no earlier than 4.137 ns at ss and 1.488 ns at ff after the core_clk edge
+(llr_data), 5.941 and 2.116 ns for the SNR report, and 4.318 and 1.578 ns
+after the cfg_clk edge for the AXI outputs (``make clock-offset``). The
+budget counts none of that, so the chip's wire delay to its capturing
+register must cover that register's hold time and its skew against the
+mean.
 
 6. Resets
 =========
@@ -523,8 +530,7 @@ holds the resets for 20 core_clk cycles, releases rx_rst_n, cfg_rst_n and
 core_rst_n in that order 5 core_clk cycles apart, and then resets each
 domain alone. None of the 23 control outputs was unknown in any of 442
 samples, on the RTL and on the synthesized netlist. The bench's runs
-rx_reset, core_reset and cfg_reset passed in run ``signoff_release2`` on
-the layout of commit 727d0e3.
+rx_reset, core_reset and cfg_reset passed in run ``signoff_r12_record``.
 
 6.3 First transfer after a reset
 --------------------------------
@@ -561,34 +567,34 @@ are stopped. Capture is used on the tester but is not a signed-off mode,
 and the timing models of section 4.5 do not cover shift. Shift timing at
 the chip follows the scan budgets of section 5.
 
-The 16 chains hold all 20,469 flip-flops, as listed in the stitch report
+The 16 chains hold all 20,529 flip-flops, as listed in the stitch report
 (build/flow/reports/scan_chains.txt). Chain n runs from scan_in[n] to
 scan_out[n], and the pins of each pair stand 40.02 um apart on the south
-edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[5]),
+edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[11]),
 so scan_in[0] is taken at the falling edge of scan_clk and the other 15 at
 the rising edge. Lockup latches separate the clock domains on chains 0, 1
 and 2. ``make scan-sim`` shifted every chain at its length on the netlist
-of the layout of commit 727d0e3.
+of the layout of commit 280d51f.
 
 =====  ======  =======  ================  =================
 Chain  Flops   Lockups  scan_in x (um)    scan_out x (um)
 =====  ======  =======  ================  =================
-0      1,279   2        92.23             132.25
-1      1,279   1        316.25            356.27
-2      1,279   1        540.73            580.75
-3      1,280   0        764.75            804.77
-4      1,279   0        989.23            1,029.25
-5      1,279   0        1,213.25          1,253.27
-6      1,280   0        1,437.73          1,477.75
-7      1,279   0        1,661.75          1,701.77
-8      1,279   0        1,886.23          1,926.25
-9      1,280   0        2,110.25          2,150.27
-10     1,279   0        2,334.73          2,374.75
-11     1,279   0        2,558.75          2,598.77
-12     1,280   0        2,783.23          2,823.25
-13     1,279   0        3,007.25          3,047.27
-14     1,279   0        3,231.73          3,271.75
-15     1,280   0        3,455.75          3,495.77
+0      1,283   2        92.23             132.25
+1      1,283   1        316.25            356.27
+2      1,283   1        540.73            580.75
+3      1,283   0        764.75            804.77
+4      1,283   0        989.23            1,029.25
+5      1,283   0        1,213.25          1,253.27
+6      1,283   0        1,437.73          1,477.75
+7      1,283   0        1,661.75          1,701.77
+8      1,283   0        1,886.23          1,926.25
+9      1,283   0        2,110.25          2,150.27
+10     1,283   0        2,334.73          2,374.75
+11     1,283   0        2,558.75          2,598.77
+12     1,283   0        2,783.23          2,823.25
+13     1,283   0        3,007.25          3,047.27
+14     1,283   0        3,231.73          3,271.75
+15     1,284   0        3,455.75          3,495.77
 =====  ======  =======  ================  =================
 
 8. Power
@@ -630,29 +636,31 @@ points, or the block's drop figure does not apply.
 8.3 Power at the workload
 -------------------------
 
-The sign-off command gives the power below for the release layout (commit
-727d0e3), at the typical corner (tt_025C_1v80) in the func mode (run
-``signoff_record``; the release runs ``signoff_release`` and
-``signoff_release2`` measured the same 326.8 mW). The activity comes from the bench's workload run
+The sign-off command gives the power below for the layout of commit
+280d51f, at the typical corner (tt_025C_1v80) in the func mode (run
+``signoff_r12_record``). The activity comes from the bench's workload run
 (+test=workload) on the final netlist, without cell delays, with every one
-of the 622,672 pins annotated. Glitch power is therefore left out.
+of the 540,214 pins annotated. Glitch power is therefore left out.
 
 ================================  ==========
 Group                             Power
 ================================  ==========
-Clock trees                       65.3 mW
-Sequential cells                  79.4 mW
-Combinational cells               48.5 mW
+Clock trees                       52.2 mW
+Sequential cells                  71.6 mW
+Combinational cells               36.6 mW
 SRAM macros                       133.6 mW
-Total                             326.8 mW
+Total                             294.0 mW
 of which leakage                  0.19 mW
 ================================  ==========
 
-The designed core_clk tree takes 22 mW more than the tree builder's did
-(43.3 mW on the layout of commit 4f60e44), for its balance buffers and the
-copies of the lane's clock gate. The SRAM figure rests on the kit's typical
-view and on 10 mW assumed for each of the 13 macros (the [power] section of
-signoff/touba_demod.limits.toml), so it is an estimate (section 9).
+The clock trees draw 13.1 mW less than on release 1.0's layout (65.3 mW of
+326.8 mW). The configuration's point and energy shadows run on clock gates
+of their own (specification, section 11.1), the leaves are clkinv_4 cells
+(section 17), and a branch that ends at most 0.45 ns early is slowed by a
+smaller cell rather than by a balance buffer (flow/settings.tcl). The SRAM
+figure rests on the kit's typical view and on 10 mW assumed for each of the
+13 macros (the [power] section of signoff/touba_demod.limits.toml), so it
+is an estimate (section 9).
 
 8.4 Static drop budget
 ----------------------
@@ -660,24 +668,23 @@ signoff/touba_demod.limits.toml), so it is an estimate (section 9).
 The specification, section 18, limits the static IR drop to 3% per rail
 at the workload's power. That limit covers the whole way from the chip's
 supply to the block's cells, so the chip's grid and the block share it.
-The release runs ``signoff_release`` and ``signoff_release2`` measured the
-block's own share on the
-release layout, with ideal supplies at the feed points of section 8.2, at
-1.80 V and 327 mW.
+Run ``signoff_r12_record`` measured the block's own share on the layout of
+commit 280d51f, with ideal supplies at the feed points of section 8.2, at
+1.80 V and 294 mW.
 
 =====  ===========  ===============  ===============
 Rail   Block drop   Limit            Left for the
                                      chip
 =====  ===========  ===============  ===============
-VDD    0.20%,       3%, 54.0 mV      2.80%, 50.3 mV
-       3.7 mV
-VSS    0.23%,       3%, 54.0 mV      2.77%, 49.9 mV
-       4.2 mV
+VDD    0.20%,       3%, 54.0 mV      2.80%, 50.4 mV
+       3.6 mV
+VSS    0.22%,       3%, 54.0 mV      2.78%, 50.0 mV
+       4.0 mV
 =====  ===========  ===============  ===============
 
-The block uses at most 0.23% (VSS), so the chip's grid, bumps and package
-may drop at most 2.77% (49.9 mV) to the block's feed points on either rail
-at the block's 326.8 mW.
+The block uses at most 0.22% (VSS), so the chip's grid, bumps and package
+may drop at most 2.78% (50.0 mV) to the block's feed points on either rail
+at the block's 294.0 mW.
 
 9. Estimates
 ============
@@ -698,5 +705,5 @@ margins.
 * The activity comes from a run without cell delays, so glitch power is
   not included.
 * The allowed offset of section 4.2 takes the lesser of two extractions,
-  the layout's own and the sign-off run's, which differed by up to 0.20 ns
+  the layout's own and the sign-off run's, which differed by up to 0.15 ns
   on the worst crossing paths.

@@ -786,10 +786,11 @@ placement grid.
 
 The standard cells of the signed layout should take at most 1.55 mm2 (taps,
 fill and decap aside). Release 1.0 took 1.707 mm2 (run
-``signoff_release2``), and the current layout takes 1.678 mm2 (run
-``r11_hold``; 1.6775e6 um2 in the sign-off run ``signoff_r11_record2``), since slew and load repair on the placed wires add 0.23 to
-0.27 mm2 to the 1.294 mm2 of synthesized cells (runs/release11.rst). The
-goal is open.
+``signoff_release2``). With the 0.5 ns slew limit on every net, slew and
+load repair on the placed wires added 0.23 to 0.27 mm2 to the synthesized
+cells and the best layout took 1.678 mm2; with data nets held to 1.0 ns
+(section 16.1) the layout of run ``r12_margin`` takes 1.450 mm2
+(runs/release11.rst, section 7).
 
 The eight symbol-buffer banks stand in two rows of four near the south edge,
 with a channel of 70 um below the bottom row, their read ports (dout1, top
@@ -870,17 +871,19 @@ shadows) hang in sets of at most 16 within 60 um on copies of their clock
 gate, which drives far more weakly than a leaf. A clkbuf_16 tap feeds the
 copies, since a gate needs the clock's own polarity. The SRAM port gates hang on the depth-6 cells. A cell whose loads
 exceed a fanout of 6, or a wire of 800 um, is split into parts at the same
-point. Branches that end early are then slowed on the estimated wires, by a
-smaller size or a clkbuf_4 ahead of the branch, until every branch ends
-within 0.3 ns of the latest, with the slew at the sinks held to 0.20 ns. The
+point. Branches that end early are then slowed on the estimated wires until every
+branch ends within 0.3 ns of the latest, with the slew at the sinks held to
+0.20 ns. A branch up to 0.45 ns early takes a smaller size, and only a
+branch that is earlier still takes a clkbuf_4 ahead of it, since a smaller
+cell costs less power than a balance buffer. The
 tree's cells and the nets above the leaves are kept from repair.
 
 The table gives the budget of the path from the core_clk pin to the latest
 sink at ss with the 5% late derate, and the figures measured on that path
 of release 1.0's ECO layout on extracted wires (make clock-report, layout
-of commit 727d0e3). On the current layout (commit 007ed2f) the latest
-sink is a lane flip-flop behind a gate copy, at 3.650 ns, and the skew is
-0.436 ns (runs/release11.rst, section 5).
+of commit 727d0e3). On the release 1.1 candidate (commit 280d51f, run
+``r12_pads``) the latest sink is a symbol-buffer flip-flop, at 3.664 ns,
+and the skew is 0.551 ns (runs/release11.rst, section 7.4).
 
 =====================================  =========  ==========
 Stage                                  Budget     Measured

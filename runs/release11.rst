@@ -271,3 +271,178 @@ The only item that keeps the run from SIGNOFF PASS is the cell area goal,
 which tb/pending lists. A release run on this layout would fail that open
 item under the release bars, so none was made, and release 1.0 stays the
 release.
+
+7. Slew limits
+==============
+
+Sections 1 and 3 put the growth of cell area in the placement's slew, load
+and fanout repair at the 0.5 ns limit that the constraints held on every
+net only for the SRAM address and mask pins. This round holds those pins
+to 0.5 ns through their own views and gives the other data nets a limit of
+their own, derived in specification section 16.1.
+
+7.1 SRAM pins
+-------------
+
+The run-time copies of the SRAM views now rewrite the address and mask
+pins' 0.04 ns limit to the views' default of 0.5 ns instead of deleting it
+(commit 39b8960), and the sign-off configuration's macro-pin entry, which
+held those pins to the constraints' limit, is gone, since it exempts
+nothing. ``make sram-slew-probe`` reads every one of the 276 address and
+mask pins on the ECO layout with its extracted wires: each carries a
+limit of 0.500 ns while the constraints give 1.0 ns to other nets, the one
+with the least slack (u_coef_store.u_coef1.u_macro/addr1[4] on the layout
+of run ``r12_pads``, in the record run of section 7.5) reads 0.341 ns, and
+an edge of 0.8 ns set on it is reported as a violation against 0.500 ns
+(slack -0.300 ns). With the
+earlier copies, which delete the limit, the same probe fails: every pin is
+then held to the constraints' 1.0 ns.
+
+7.2 Census
+----------
+
+``make slew-census`` places the scan netlist as the flow does, timing
+driven, but keeps none of the placement's own buffering and sizing, and
+counts the nets whose worst load slew at ss lies above each limit; it then
+repairs slew, load and fanout to each limit on that placement and counts
+the area added. Run ``slew_census``, at commit 39b8960 with the release
+1.1 netlist (1.342 mm2 of cells and taps after port buffering):
+
+=============  ============  ===========  ==============
+Limit at ss    Nets above    Cells added  Area added
+=============  ============  ===========  ==============
+0.5 ns         20,229        23,008       0.158 mm2
+0.75 ns        10,390        12,799       0.087 mm2
+1.0 ns         6,399         9,656        0.061 mm2
+1.5 ns         2,851         7,445        0.041 mm2
+=============  ============  ===========  ==============
+
+Most of the nets above 1.5 ns are high-fanout nets whose synthesis buffers
+placement removes, and the fanout (970) and load (1,866) limits alone take
+most of the area at 1.5 ns. The census corrects section 1: 20,229 nets, not
+about 23,000, lay above 0.5 ns, and repair to 0.5 ns added 23,008 cells.
+The limit of 1.0 ns was chosen once from this table and the reasons of
+specification section 16.1.
+
+7.3 Layout runs
+---------------
+
+Each run built the layout from synthesis to the ECO at eight threads in a
+folder of its own. Placed cells, setup buffers and ECO cells are counted as
+in section 3; slack is the flow's own on the ECO's extracted wires.
+
+===========  ==============================  ======  ===========  =======  ======  ======  ======
+Run          Change                          Place   Placement's  Setup    Placed  ECO     ECO
+                                             cells   own repair   buffers  WNS     cells   setup,
+                                             (mm2)   (mm2)                 (ns)    (mm2)   hold (ns)
+===========  ==============================  ======  ===========  =======  ======  ======  ======
+r11_hold     release 1.1 layout, 0.5 ns      1.593   0.270        12,722   +0.309  1.678   +0.177,
+             on every net                                                                  +0.135
+r12_slew_a   data nets 1.0 ns, clock nets    1.368   0.092        69       +0.158  1.453   +0.314,
+             0.5 ns                                                                        +0.149
+r12_slew     data nets 1.0 ns, clock nets    1.368   0.092        72       +0.044  1.435   +0.037,
+             by the trees' settings                                                        +0.122
+r12_margin   as r12_slew, setup repair       1.373   0.092        72       +0.075  1.450   +0.183,
+             aims 0.1 ns past the clock                                                    +0.105
+===========  ==============================  ======  ===========  =======  ======  ======  ======
+
+The placement's own repair fell from 0.270 to 0.092 mm2 (+21.8% to +7.6%
+of the placed cells), setup repair after it resized 19,099 to 22,620 cells
+instead of 92,582, and the synthesized netlist itself, at the new limit,
+has 117,230 cells instead of 120,911 (synthesized slack -2.992 ns against
+-2.589 ns).
+
+In run ``r12_slew_a`` the constraints still held clock nets to 0.5 ns.
+The ECO, at 0.42 ns on clock nets, left 15 pins of the designed core_clk
+trunk at 0.45 to 0.51 ns: the trunk net core_trunk_2_2_1, which a clkinv_16
+drives to six loads, read 0.50 ns at ss, over the 0.5 ns limit, and the
+ECO's clock slew repair may not touch the trunk's kept cells. Clock nets are
+held by the trees' own slew settings and by the sign-off command's 150 ps
+at the clock pins; the constraints therefore set no limit of their own on
+them, and run ``r12_slew`` followed. Its placement ended at +0.044 ns and
+its ECO layout at +0.037 ns, under release 1.0's sign-off slack of
++0.097 ns, so setup repair after placement now aims 0.1 ns past the clock
+(run ``r12_margin``); it stopped at +0.075 ns, where further steps cost
+more area than they gained, for 0.005 mm2 more cells, and the ECO layout
+reads +0.183 ns.
+
+7.4 Port buffer and clock power
+-------------------------------
+
+A whole sign-off run on the layout of run ``r12_margin`` (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record``, run ``signoff_r12_record_a``, from
+commit 1102a5d) passed every own step, with the SRAM pins' probe and the
+clock, lane and Gray reports among them, and was stopped after 23 minutes
+of the command's checks on two findings. An earlier start of the same run
+from a folder beside the project had found no locked limits to compare and
+was stopped at once.
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad
+         between: scan_out[15]
+   PASS  slack        42 of 42 items passed
+   PASS  power        5 of 5 items passed
+   PASS  clocks       16 of 16 items passed
+
+scan_out[15] is driven by its scan gate, which stands near the pin, so no
+slew repair buffered it, where every other scan output had a repair buffer
+by chance. The ECO now buffers an output port driven by a logic cell as it
+buffers inputs (commit 2a21e17); on the routed stage of run ``r12_margin``
+it buffered scan_out[15] and cfg_rst_n in its first round (run
+``r12_port``).
+
+Setup slack was +0.257 ns (func at ss) and hold +0.094 ns (shift at ff),
+both above release 1.0's, and power 296.3 mW. The clock trees drew
+55.14 mW, over the 55 mW goal: the same tree settings had drawn 54.69 mW on
+the layout of run ``r11_hold``, and the new placement gave the trees 57 more
+cells. The sign-off command's power check alone (``--only power``) on the
+layout of run ``r12_port`` read the same 55.14 mW. By its instance report,
+the leaves drew 15.8 mW, the trunk 9.6, the lane's gate copies 8.4, the
+gate copies' taps 6.8, the free taps 6.5 and the 462 balance pads 4.4 mW.
+
+Four changes to the designed core_clk tree were tried from the placement of
+run ``r12_margin``, each judged at the tree stage first:
+
+============  ==================================  =====================================
+Run           Change                              Result
+============  ==================================  =====================================
+r12_padbuf2   pads of clkbuf_2 in place of        772 pads in place of 462, stopped
+              clkbuf_4
+r12_tol35     balance tolerance 0.35 ns in place  610 pads and no smaller cells, since
+              of 0.3 ns                           every early branch then took a pad;
+                                                  stopped
+r12_gate20    gate copies of 20 flops in place    1,184 copies in place of 1,190: the
+              of 16                               60 um spread bounds them; stopped
+r12_gtap8     gate copies' taps of clkbuf_8 in    the tree's sinks 0.22 ns later at the
+              place of clkbuf_16                  tree stage (3.844 ns), too near the
+                                                  4.0 ns insertion limit; stopped
+r12_pads      pads only for branches more than    248 pads, 208 smaller gate copies and
+              0.45 ns early (0.35 ns before),     132 smaller taps; 52.15 mW
+              the rest slowed by smaller cells
+============  ==================================  =====================================
+
+The balance pads a branch whose latest sink is more than the pad gap early
+and slows one that is less early with smaller cells, which cost less
+power than a pad. With the gap at 0.45 ns (commit 280d51f, run
+``r12_pads``) the trees draw 52.15 mW and the block 293.95 mW
+(``--only power``), core_clk insertion is 3.664 ns at ss and 1.399 ns at ff,
+and its skew 0.551 ns at ss and 0.241 ns at ff, under the 0.6 ns limit
+(release 1.0: 0.498 ns). The ECO layout reads setup +0.303 ns and hold
++0.144 ns and holds 1.461 mm2 of cells. A gap of 0.40 ns, built at four
+threads (run ``r12_pads40``), kept 348 pads and read a skew of 0.566 ns, so
+it was not taken further. Run ``r12_pads`` is the release 1.1 candidate.
+
+=============  ======  ===========  ==============  ==============  =====  ======  =====
+Run            ECO     ECO setup,   Insertion at    Skew at ss,     Pads   Power   Clock
+               cells   hold (ns)    ss, ff (ns)     ff (ns)                (mW)    (mW)
+               (mm2)
+=============  ======  ===========  ==============  ==============  =====  ======  =====
+r11_hold       1.678   +0.177,      3.650, 1.408    0.436, 0.201    436    303.8   54.7
+                       +0.135
+r12_port       1.450   +0.183,      3.735, 1.410    0.487, 0.213    462    296.3   55.14
+                       +0.105
+r12_pads       1.461   +0.303,      3.664, 1.399    0.551, 0.241    248    293.95  52.15
+                       +0.144
+=============  ======  ===========  ==============  ==============  =====  ======  =====

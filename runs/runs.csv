@@ -50,3 +50,17 @@ r11_recover,place,1,0.309,0.000,,,,4936167,
 r11_spend,place,1,0.046,0.000,,,,4919613,
 ci_clean_clone_4,eco,1,0.177,0.000,0.135,,0,4981206,120911
 ci_clean_clone_5,eco,1,0.177,0.000,0.135,,0,4981206,120911
+slew_census,place,1,,,,,,,120911
+r12_slew_a,place,1,0.158,0.000,0.168,,,4671376,117230
+r12_slew_a,eco,1,0.314,0.000,0.149,,0,4757050,117230
+r12_slew,place,1,0.044,0.000,0.166,,,4672035,117230
+r12_slew,eco,1,0.037,0.000,0.122,,0,4739113,117230
+r12_margin,place,1,0.075,0.000,0.166,,,4677141,117230
+r12_margin,eco,1,0.183,0.000,0.105,,0,4753664,117230
+r12_port,eco,1,0.183,0.000,0.105,,0,4753668,117230
+r12_padbuf2,cts,1,,,,,,,117230
+r12_tol35,cts,1,,,,,,,117230
+r12_gate20,cts,1,,,,,,,117230
+r12_gtap8,cts,1,,,,,,,117230
+r12_pads,eco,1,0.303,0.000,0.144,,0,4764786,117230
+r12_pads40,eco,1,0.161,0.000,0.133,,0,4758961,117230
