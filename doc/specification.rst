@@ -942,11 +942,11 @@ the clock trees, at the typical corner with the SRAMs' power taken from
 their typical view and the assumed 10 mW each (133.6 mW in all). The table
 gives the measured figures.
 
-=====================  ==============================  ====================================
-Figure                 Release 1.0 (signoff_release2)  Current layout (signoff_r11_record2)
-=====================  ==============================  ====================================
-Power                  326.8 mW                        303.8 mW
-Clock trees            65.3 mW                         54.7 mW
-Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.23%
-=====================  ==============================  ====================================
+=====================  ==============================  ==========================================
+Figure                 Release 1.0 (signoff_release2)  Release 1.1 candidate (signoff_r12_record)
+=====================  ==============================  ==========================================
+Power                  326.8 mW                        294.0 mW
+Clock trees            65.3 mW                         52.2 mW
+Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.22%
+=====================  ==============================  ==========================================
 
