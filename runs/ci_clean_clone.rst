@@ -129,3 +129,13 @@ commit eca96af, with an empty HOME, at eight threads and alone (run
    6 passed, 0 failed
 
 Its 7_eco.def is again that of run ``r11_hold`` (sha256 7eae8457216c4a66).
+
+7. Clean clone of commit 32b7c21
+================================
+
+``.ci/run`` with an empty HOME from a clean clone of commit 32b7c21 (the
+release 1.1 candidate with its renewed record) passed all six steps in
+25 minutes: ci-bench, ci-flow, check-floorplan, ci-early, route-check and
+ci-equiv. Its 7_eco.def equals that of run ``signoff_r12_record`` (sha256
+55b3abc74a8aeee3). Run ``ci_clean_clone_6``.
+

@@ -446,3 +446,44 @@ r12_port       1.450   +0.183,      3.735, 1.410    0.487, 0.213    462    296.3
 r12_pads       1.461   +0.303,      3.664, 1.399    0.551, 0.241    248    293.95  52.15
                        +0.144
 =============  ======  ===========  ==============  ==============  =====  ======  =====
+
+7.5 Record run
+--------------
+
+Run ``signoff_r12_record`` was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 280d51f into an empty
+build folder, with HOME set to an empty folder and nothing else running,
+from 08:08 to 10:24 (2 h 16 min). It rebuilt the layout of run
+``r12_pads`` byte for byte (7_eco.def sha256 55b3abc74a8aeee3), passed
+every own step (12 of 12, the SRAM pins' probe among them) and ended as
+below.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (17 of 17), coverage, structure,
+         crossings, equiv, antenna, grid, mutants, placement, parasitics,
+         electrical (19 of 19), slack (42 of 42), macros, gatesim, power,
+         corners, ir, rtl, exceptions, clocks (16 of 16), constrained, sdc,
+         routing (6 of 6), lvs (11 of 11), drc (3 of 3)
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS touba_demod: 29 passed
+
+==============================  =====================================
+Figure                          signoff_r12_record
+==============================  =====================================
+Setup slack, func, shift (ss)   +0.336 ns, +3.450 ns
+Hold slack, func, shift (ff)    +0.164 ns, +0.141 ns
+Clock slew, typical             134.5 ps, 0 of 20,533 pins over
+scan_clk port skew (ss)         0.848 ns (release 1.0: 1.163 ns)
+Power at the workload           294.0 mW (clock trees 52.2 mW)
+Static drop VDD, VSS            0.20% (3.6 mV), 0.22% (4.0 mV)
+Cell area                       1.461 mm2 (goal 1.55 mm2)
+Routing                         0 of 150,428 nets open, 0 violations
+DRC, LVS                        236 rules clean, 11 of 11
+==============================  =====================================
+
+The scan_clk port skew rose from 0.398 ns on the layout of run
+``r11_hold`` to 0.848 ns, set by the falling-edge capture flop at the head
+of a chain, and stays within release 1.0's 1.163 ns. The record
+(runs/signoff.csv) now holds this layout's figures. The release run on
+the commit that holds the record has not been made yet.

@@ -64,3 +64,4 @@ r12_gate20,cts,1,,,,,,,117230
 r12_gtap8,cts,1,,,,,,,117230
 r12_pads,eco,1,0.303,0.000,0.144,,0,4764786,117230
 r12_pads40,eco,1,0.161,0.000,0.133,,0,4758961,117230
+ci_clean_clone_6,eco,1,0.303,0.000,0.144,,0,4764786,117230
