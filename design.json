@@ -95,7 +95,10 @@
    "+test=core_reset",
    "+test=cfg_reset",
    "+test=axi",
-   "+test=stalls"
+   "+test=stalls",
+   "+test=long_stall",
+   "+test=drop_count",
+   "+test=cfg_load"
   ]
  },
  "spec": "doc/specification.rst",

@@ -455,6 +455,16 @@ module touba_demod_tb;
 
   write_record_t write_records [$];
 
+  // Valid symbols of random carriers fill a hold, unless the run keeps
+  // the port idle so that a burst left open stays open.
+  bit quiet_holds = 0;
+
+  function automatic rx_entry_t hold_filler();
+    if (quiet_holds)
+      return idle_entry();
+    return junk_entry(int'($urandom % 4));
+  endfunction
+
   function automatic rx_entry_t next_entry(bit rising, output real half);
     rx_entry_t entry;
     half = RX_HALF;
@@ -475,7 +485,7 @@ module touba_demod_tb;
         rx_position++;
         return entry;
       end
-      entry = junk_entry(int'($urandom % 4));
+      entry = hold_filler();
       if (early_bound > 0.0 && !rising && rx_edge_time + RX_HALF < early_bound - 0.01 &&
           rx_edge_time + 3.0 * RX_HALF > early_bound - 0.01) begin
         entry       = junk_entry(1);
@@ -497,7 +507,7 @@ module touba_demod_tb;
       rx_holding  = 1;
       hold_flag   = 1;
       resume_time = 0.0;
-      return junk_entry(int'($urandom % 4));
+      return hold_filler();
     end
     if (entry.fast)
       half = RX_HALF_FAST;
@@ -507,6 +517,11 @@ module touba_demod_tb;
   // Sampling times of the first and last data symbol of every slot
   real data_first [int];
   real data_last [int];
+
+  // Sampling times of each carrier's pilot blocks in store order, from the
+  // last core reset
+  real block_clock [4][$];
+  int  block_order [int];
 
   // The word holding a symbol is written on the next rising edge, and the
   // framer takes it on the 4th core edge after that write.
@@ -521,8 +536,15 @@ module touba_demod_tb;
       end
       pending_blocks.delete();
     end
-    if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == PILOTS - 1)
-      pending_blocks.push_back(entry.burst_id * 512 + entry.index / SLOT_SYMBOLS);
+    if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == PILOTS - 1) begin
+      int carrier;
+      int key;
+      carrier = bursts[entry.burst_id].carrier;
+      key     = entry.burst_id * 512 + entry.index / SLOT_SYMBOLS;
+      pending_blocks.push_back(key);
+      block_order[key] = block_clock[carrier].size();
+      block_clock[carrier].push_back($realtime);
+    end
     if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == PILOTS)
       data_first[entry.burst_id * 512 + entry.index / SLOT_SYMBOLS] = $realtime;
     if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == SLOT_SYMBOLS - 1)
@@ -605,6 +627,16 @@ module touba_demod_tb;
   bit           snr_watch = 0;
   int           snr_order [$];
   int           burst_drops [int];
+
+  // Slots of each carrier as they left the port, for the admission check
+  typedef struct {
+    int  burst_id;
+    int  slot;
+    bit  dropped;
+    real finished;
+  } slot_outcome_t;
+
+  slot_outcome_t outcomes [4][$];
 
   function automatic void build_expectations();
     foreach (bursts[id]) begin
@@ -692,6 +724,7 @@ module touba_demod_tb;
       optional_seen[c] = 0;
       optional_lost[c] = 0;
       snr_skipped[c]   = 0;
+      block_clock[c].delete();
     end
   endfunction
 
@@ -735,6 +768,119 @@ module touba_demod_tb;
           (k >= drop_closes.size() || data_first[key] < drop_closes[k]))
         return 1;
     return 0;
+  endfunction
+
+  function automatic void record_outcome(int carrier, slot_expect_t slot, bit dropped);
+    slot_outcome_t outcome;
+    outcome.burst_id = slot.burst_id;
+    outcome.slot     = slot.slot;
+    outcome.dropped  = dropped;
+    outcome.finished = $realtime;
+    outcomes[carrier].push_back(outcome);
+  endfunction
+
+  // Pilot store rows held
+  //
+  // The port shows neither end of the held rows. The admitted slots that
+  // have not sent their last word by `moment`, and whose windows closed by
+  // block `newest`, span every row the store can hold then.
+  function automatic bit held_rows(int carrier, real moment, int newest, output int first,
+                                   output int last);
+    bit any;
+    any   = 0;
+    first = 0;
+    last  = 0;
+    foreach (outcomes[carrier][j]) begin
+      int id;
+      int slot;
+      int start;
+      int close;
+      id    = outcomes[carrier][j].burst_id;
+      slot  = outcomes[carrier][j].slot;
+      start = id * 512 + ((slot < 7) ? 0 : slot - 7);
+      close = id * 512 + ((slot + 8 < bursts[id].blocks) ? slot + 8 : bursts[id].blocks - 1);
+      if (outcomes[carrier][j].dropped || outcomes[carrier][j].finished <= moment)
+        continue;
+      if (!data_first.exists(id * 512 + slot) || data_first[id * 512 + slot] >= moment)
+        continue;
+      if (!block_order.exists(start) || !block_order.exists(close) || block_order[close] > newest)
+        continue;
+      if (!any || block_order[start] < first)
+        first = block_order[start];
+      if (!any || block_order[close] > last)
+        last = block_order[close];
+      any = 1;
+    end
+    return any;
+  endfunction
+
+  // Row held after the pointer wrapped
+  function automatic bit row_held(int block, int first, int last);
+    return block - first >= 128 && (block - first) % 128 <= last - first;
+  endfunction
+
+  // A window closes with its last block, so only rows before a block can
+  // be held when it is written
+  function automatic bit block_may_be_lost(int carrier, int block);
+    int first;
+    int last;
+    if (block < 0 || block >= block_clock[carrier].size())
+      return 0;
+    if (!held_rows(carrier, block_clock[carrier][block], block - 1, first, last))
+      return 0;
+    return row_held(block, first, last);
+  endfunction
+
+  // The pointer stands at the slot's own block or the next one when its
+  // first data symbol arrives. The written blocks are counted one to spare,
+  // so the check covers its own block and the min(n, 7) + 1 before it.
+  function automatic bit store_may_refuse(int carrier, slot_expect_t slot);
+    int key;
+    int own;
+    int first;
+    int last;
+    key = slot.burst_id * 512 + slot.slot;
+    if (!data_first.exists(key) || !block_order.exists(key))
+      return 0;
+    own = block_order[key];
+
+    if (held_rows(carrier, data_first[key], own, first, last))
+      for (int row = own; row <= own + 10; row++)
+        if (row > last && row_held(row, first, last))
+          return 1;
+
+    for (int block = own - ((slot.slot < 7) ? slot.slot : 7) - 1; block <= own; block++)
+      if (block_may_be_lost(carrier, block))
+        return 1;
+    return 0;
+  endfunction
+
+  // With one carrier the ring never fills, so only the cap of 10 admitted
+  // slots or the pilot store can refuse a slot. A slot leaves the count
+  // before its last word leaves the port, so short of a store refusal at
+  // least 10 earlier admitted slots must send their last word after the
+  // first data symbol of a dropped slot.
+  function automatic void check_admission_cap();
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < outcomes[c].size(); k++) begin
+        int           key;
+        int           held;
+        slot_expect_t slot;
+        if (!outcomes[c][k].dropped)
+          continue;
+        key           = outcomes[c][k].burst_id * 512 + outcomes[c][k].slot;
+        slot.burst_id = outcomes[c][k].burst_id;
+        slot.slot     = outcomes[c][k].slot;
+        slot.kind     = KIND_DATA;
+        held          = 0;
+        if (data_first.exists(key))
+          for (int j = 0; j < k; j++)
+            if (!outcomes[c][j].dropped && outcomes[c][j].finished > data_first[key])
+              held++;
+        if (held < 10 && !store_may_refuse(c, slot))
+          fail($sformatf("carrier %0d burst %0d slot %0d: dropped with %0d admitted slots outstanding",
+                         c, outcomes[c][k].burst_id, outcomes[c][k].slot, held));
+      end
   endfunction
 
   function automatic void take_llr(logic [2:0] tag, logic [29:0] data);
@@ -793,12 +939,13 @@ module touba_demod_tb;
         else if (!drops_allowed)
           fail($sformatf("carrier %0d burst %0d slot %0d: slot dropped", carrier, head.burst_id,
                          head.slot));
-        else if (drop_window && !drop_possible(head))
+        else if (drop_window && !drop_possible(head) && !store_may_refuse(carrier, head))
           fail($sformatf("carrier %0d burst %0d slot %0d: dropped outside the llr_ready low time",
                          carrier, head.burst_id, head.slot));
         markers_seen[carrier]++;
         burst_drops[head.burst_id]++;
         word_index[carrier] = 0;
+        record_outcome(carrier, head, 1);
         void'(llr_expect[carrier].pop_front());
         return;
       end
@@ -821,6 +968,7 @@ module touba_demod_tb;
         word_index[carrier]++;
         if (word_index[carrier] == DATA_SYMBOLS) begin
           word_index[carrier] = 0;
+          record_outcome(carrier, head, 0);
           void'(llr_expect[carrier].pop_front());
         end
       end
@@ -1811,6 +1959,129 @@ module touba_demod_tb;
   endtask
 
   // ============================================================================
+  // Long stalls, drop counts and cfg resets
+  // ============================================================================
+
+  int stall_from [$];
+  int stall_to [$];
+  int rx_reset_at [$];
+  int part_last [$];
+  int stall_carrier = 0;
+  int load_bursts [$];
+  int load_write_at = 0;
+  int table_write_at = 0;
+
+  function automatic int slot_edges();
+    return SLOT_SYMBOLS * ((lanes == 1) ? 2 : 1);
+  endfunction
+
+  // One carrier at the peak, 50 Msym/s with one lane and 100 with two
+  function automatic void interleave_peak(int carrier);
+    if (lanes == 1)
+      interleave('{carrier, -1});
+    else
+      interleave('{carrier});
+  endfunction
+
+  // The burst still open is ended by a receive reset a few edges after its
+  // last symbol. The port stays idle well past the 12th rising edge after
+  // the release.
+  function automatic void schedule_rx_reset();
+    align_rising();
+    rx_reset_at.push_back(schedule.size() + 8);
+    schedule_idle(80);
+  endfunction
+
+  function automatic void stall_from_here();
+    stall_from.push_back(schedule.size());
+  endfunction
+
+  // Part A holds llr_ready low for 140 slot times from the first start of a
+  // 200-slot burst of BURST_LEN 0, so that the admitted slots wait while the
+  // pilot store pointer wraps. Part B keeps llr_ready high and lets 200
+  // one-block bursts wrap the pointer while the last eight slots of the
+  // burst before them drain.
+  task automatic build_long_stall();
+    set_config(4'b0010, 4'b0010, '{0, 2, 0, 0}, '{0, 0, 0, 0}, 5'b00100);
+    stall_carrier = 1;
+    stall_from_here();
+    stream_burst(add_burst(1, 0, 200 * SLOT_SYMBOLS));
+    interleave_peak(1);
+    stall_to.push_back(stall_from[0] + 140 * slot_edges());
+    schedule_rx_reset();
+    part_last.push_back(bursts.size() - 1);
+
+    schedule_hold();
+    stream_burst(add_burst(1, 0, 16 * SLOT_SYMBOLS));
+    for (int b = 0; b < 200; b++)
+      stream_burst(add_burst(1, 0, PILOTS));
+    stream_burst(add_burst(1, 0, 16 * SLOT_SYMBOLS));
+    interleave_peak(1);
+    schedule_rx_reset();
+
+    drops_allowed = 1;
+    drop_window   = 1;
+  endtask
+
+  // Class 3 is loaded with zero taps, so every LLR is 0 and only the order
+  // of data slots and markers is checked. A 256-slot burst and a 24-slot
+  // burst come under llr_ready low for 272 slot times, then a 12-slot burst,
+  // 300 one-block bursts and a 12-slot burst, with llr_ready low from the
+  // first start to slot 4 of the last burst. Each stall leaves more than 256
+  // dropped slots behind the last admitted one.
+  task automatic build_drop_count();
+    set_config(4'b1000, 4'b0000, '{0, 0, 0, 3}, '{0, 0, 0, 0}, 5'b01000);
+    stall_carrier = 3;
+    for (int w = 384; w < 512; w++) begin
+      coef_words[w] = '0;
+      model_cfg.set_coefficient(w, '0);
+    end
+
+    stall_from_here();
+    stream_burst(add_burst(3, 0));
+    stream_burst(add_burst(3, 0, 24 * SLOT_SYMBOLS));
+    interleave_peak(3);
+    stall_to.push_back(stall_from[0] + 272 * slot_edges());
+    schedule_rx_reset();
+    part_last.push_back(bursts.size() - 1);
+
+    schedule_hold();
+    stall_from_here();
+    stream_burst(add_burst(3, 0, 12 * SLOT_SYMBOLS));
+    for (int b = 0; b < 300; b++)
+      stream_burst(add_burst(3, 0, PILOTS));
+    stream_burst(add_burst(3, 0, 12 * SLOT_SYMBOLS));
+    interleave_peak(3);
+    stall_to.push_back(schedule.size() - 8 * slot_edges());
+    schedule_rx_reset();
+
+    drops_allowed = 1;
+    drop_window   = 1;
+  endtask
+
+  // Carrier 2 on class 1 with 16QAM and BURST_LEN 14. A carrier group write
+  // during the first burst and a global group write during the third are
+  // each followed by a cfg reset while the carrier is busy. Between the
+  // two, the host writes the whole configuration again with BURST_LEN 13.
+  task automatic build_cfg_load();
+    int first;
+    set_config(4'b0100, 4'b0000, '{0, 0, 1, 0}, '{0, 0, 14, 0}, 5'b00010);
+    for (int b = 0; b < 4; b++) begin
+      if (b > 0)
+        schedule_hold();
+      first = schedule.size();
+      load_bursts.push_back(add_burst(2, (b < 2) ? 14 : 13));
+      stream_burst(load_bursts[b]);
+      interleave_peak(2);
+      if (b == 0)
+        load_write_at = first + 11 * slot_edges();
+      if (b == 2)
+        table_write_at = first + 5 * slot_edges();
+    end
+    quiet_holds = 1;
+  endtask
+
+  // ============================================================================
   // Test actions
   // ============================================================================
 
@@ -1964,7 +2235,7 @@ module touba_demod_tb;
 
   // BURST_LEN loads for each carrier once it is idle, and CARRIER_EN once
   // all are idle and the lanes are empty
-  task automatic wait_idle();
+  task automatic wait_idle(int limit = 600);
     logic [31:0] value;
     int          tries;
     tries = 0;
@@ -1972,7 +2243,7 @@ module touba_demod_tb;
       wait_core(100);
       read_value(STATUS, value);
       tries++;
-    end while (value[3:0] != 4'h0 && tries < 600);
+    end while (value[3:0] != 4'h0 && tries < limit);
     if (value[3:0] != 4'h0)
       fail($sformatf("STATUS %h: carriers still busy long after their bursts", value));
     wait_core(20);
@@ -2170,6 +2441,189 @@ module touba_demod_tb;
       fail($sformatf("STATUS %h after the cfg reset", value));
   endtask
 
+  task automatic stall_llr_ready(int index);
+    wait_entry(stall_from[index]);
+    hold_llr_ready(1);
+    wait_entry(stall_to[index]);
+    hold_llr_ready(0);
+  endtask
+
+  task automatic pulse_rx_reset(int index);
+    wait_entry(rx_reset_at[index]);
+    rx_rst_n = 0;
+    repeat (4)
+      @(posedge rx_fclk);
+    #(4.7);
+    rx_rst_n = 1;
+  endtask
+
+  // Ten core_clk cycles, five cfg_clk rising edges
+  task automatic pulse_cfg_reset();
+    @(posedge core_clk);
+    #(1.3);
+    cfg_rst_n = 0;
+    wait_core(10);
+    #(1.3);
+    cfg_rst_n = 1;
+  endtask
+
+  // The next part starts once the drop window of the last stall has closed
+  task automatic wait_caught_up();
+    wait_idle();
+    while (drop_closes.size() < drop_opens.size())
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit burst_pending(int id);
+    int carrier;
+    carrier = bursts[id].carrier;
+    for (int k = 0; k < llr_expect[carrier].size(); k++)
+      if (llr_expect[carrier][k].burst_id == id)
+        return 1;
+    for (int k = 0; k < snr_expect[carrier].size(); k++)
+      if (snr_expect[carrier][k].burst_id == id)
+        return 1;
+    return 0;
+  endfunction
+
+  // Every slot and report of bursts first to last, within 6,000 cycles of
+  // the last one's end. The first burst short of its slots is reported.
+  task automatic wait_bursts_out(int first, int last);
+    int cycles;
+    int carrier;
+    int slots;
+    int words;
+    int reports;
+    int id;
+    cycles = 0;
+    id     = first;
+    while (id <= last && cycles < 6000) begin
+      if (burst_pending(id)) begin
+        @(posedge core_clk);
+        cycles++;
+      end else begin
+        id++;
+      end
+    end
+    if (id > last)
+      return;
+    carrier = bursts[id].carrier;
+    slots   = bursts[id].blocks;
+    words   = 0;
+    reports = 0;
+    for (int k = 0; k < llr_expect[carrier].size(); k++)
+      if (llr_expect[carrier][k].burst_id == id)
+        slots--;
+    for (int k = 0; k < outcomes[carrier].size(); k++)
+      if (outcomes[carrier][k].burst_id == id && !outcomes[carrier][k].dropped)
+        words += DATA_SYMBOLS;
+    if (llr_expect[carrier].size() != 0 && llr_expect[carrier][0].burst_id == id)
+      words += word_index[carrier];
+    for (int k = 0; k < snr_expect[carrier].size(); k++)
+      if (snr_expect[carrier][k].burst_id == id)
+        reports++;
+    fail($sformatf("carrier %0d burst %0d: %0d of %0d slots (%0d words)%s after its last symbol",
+                   carrier, id, slots, bursts[id].blocks, words,
+                   (reports != 0) ? " and no SNR report" : ""));
+  endtask
+
+  task automatic check_drop_markers(int carrier);
+    logic [31:0] value;
+    read_value(SLOT_DROPS0 + 14'(4 * carrier), value);
+    if (value != 32'(markers_seen[carrier] % 65536))
+      fail($sformatf("carrier %0d: SLOT_DROPS %0d, drop markers %0d", carrier, value,
+                     markers_seen[carrier]));
+    else
+      note($sformatf("carrier %0d: %0d slots dropped, each with its marker", carrier, value));
+  endtask
+
+  // The second part of drop_count has a stall of its own
+  task automatic run_stall_parts();
+    start_traffic();
+    stall_llr_ready(0);
+    pulse_rx_reset(0);
+
+    wait_hold();
+    wait_caught_up();
+    check_drop_markers(stall_carrier);
+    wait_bursts_out(0, part_last[0]);
+    resume_traffic();
+    if (stall_from.size() > 1)
+      stall_llr_ready(1);
+    pulse_rx_reset(1);
+  endtask
+
+  // The waiting loads must be lost with the register file, so the shadows
+  // keep 16QAM, BURST_LEN 14 and then 13, class 1, carrier 2 enabled and
+  // the tables.
+  task automatic run_cfg_load();
+    logic [31:0] word;
+    start_traffic();
+
+    // Carrier group
+    wait_entry(load_write_at);
+    write_expect(MODULATION, 32'h0000_0004, OKAY);
+    axi_flush();
+    wait_core(20);
+    pulse_cfg_reset();
+    read_expect(MODULATION, 0);
+    read_expect(BURST_LEN, 0);
+    axi_flush();
+    wait_hold();
+    wait_bursts_out(load_bursts[0], load_bursts[0]);
+    wait_idle(60);
+    resume_traffic();
+    wait_hold();
+    wait_bursts_out(load_bursts[1], load_bursts[1]);
+    wait_idle(60);
+
+    // Whole configuration again, loaded while every carrier is idle
+    cfg_burst_len[2] = 13;
+    for (int t = 0; t < 2; t++)
+      for (int k = 0; k < 32; k++)
+        write_expect(TABLES + 14'(128 * t + 4 * k), table_words[t][k], OKAY);
+    write_expect(MODULATION, {28'd0, cfg_modulation}, OKAY);
+    write_expect(BURST_LEN, burst_len_word(), OKAY);
+    write_expect(CLASS_SEL, class_word(cfg_class), OKAY);
+    write_expect(CARRIER_EN, {28'd0, cfg_enable}, OKAY);
+    axi_flush();
+    wait_idle();
+    resume_traffic();
+
+    // Global group
+    wait_entry(table_write_at);
+    word = table_words[0][3] ^ 32'h0000_4141;
+    write_expect(TABLES + 14'h000C, word, OKAY);
+    axi_flush();
+    wait_core(20);
+    pulse_cfg_reset();
+    wait_hold();
+    wait_bursts_out(load_bursts[2], load_bursts[2]);
+    wait_idle(60);
+    resume_traffic();
+    wait (rx_done);
+    wait_bursts_out(load_bursts[3], load_bursts[3]);
+  endtask
+
+  // The register file reads its reset values, while carrier 2's shadow
+  // still selects class 1 beside class 0 of CLASS_SEL
+  task automatic post_cfg_load();
+    read_expect(CARRIER_EN, 0);
+    read_expect(MODULATION, 0);
+    read_expect(CLASS_SEL, 0);
+    read_expect(BURST_LEN, 0);
+    read_expect(TABLES + 14'h000C, 0);
+    read_expect(STATUS, 32'h0000_0330, 32'h0000_1F3F);
+    axi_flush();
+  endtask
+
+  task automatic post_stall();
+    check_drop_markers(stall_carrier);
+    if (burst_drops.size() == 0)
+      fail("the stall dropped no slot");
+    check_admission_cap();
+  endtask
+
   task automatic post_rates();
     note($sformatf("mini-bursts seen %0d, lost %0d", optional_seen[2], optional_lost[2]));
     if (optional_lost[2] == 0)
@@ -2189,7 +2643,12 @@ module touba_demod_tb;
       core_period = 9.615;
     void'($urandom(seed));
     window_start = 1.0e12;
-    watchdog_us  = (test_name == "backpressure") ? 900.0 : 500.0;
+    case (test_name)
+      "backpressure": watchdog_us = 900.0;
+      "long_stall":   watchdog_us = 1200.0;
+      "drop_count":   watchdog_us = 1500.0;
+      default:        watchdog_us = 500.0;
+    endcase
     release_ns   = 163.0;
     note($sformatf("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period));
 
@@ -2210,6 +2669,9 @@ module touba_demod_tb;
       "cfg_reset":    build_cfg_reset();
       "axi":          build_axi();
       "stalls":       build_stalls();
+      "long_stall":   build_long_stall();
+      "drop_count":   build_drop_count();
+      "cfg_load":     build_cfg_load();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     for (int c = 0; c < 4; c++)
@@ -2231,6 +2693,9 @@ module touba_demod_tb;
       "rx_reset":     run_rx_reset();
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
+      "long_stall":   run_stall_parts();
+      "drop_count":   run_stall_parts();
+      "cfg_load":     run_cfg_load();
       default:        start_traffic();
     endcase
 
@@ -2247,6 +2712,9 @@ module touba_demod_tb;
       "axi":          post_axi();
       "backpressure": post_backpressure();
       "rates":        post_rates();
+      "long_stall":   post_stall();
+      "drop_count":   post_stall();
+      "cfg_load":     post_cfg_load();
       default:        ;
     endcase
 
