@@ -162,6 +162,15 @@ reset synchronously, by a copy of their own domain's reset passed through a
 other domain samples only at a clock edge, two cycles after the reset input
 falls. The boundary registers are listed in section 13.
 
+No flip-flop with an asynchronous reset lies in the combinational fan-in of
+a boundary register. The AXI channel flags and state, the core's window
+access flag and the done flags of the two stores take the same synchronous
+copy as the boundary registers they feed. The core's status sources, which
+reset with core_rst_n, pass through a register without reset before their
+boundary copy. Only the AXI ready and response outputs keep the
+asynchronous reset, so that they fall with the reset input, and the readies
+rise only once the synchronous copy has released as well.
+
 The effect of a reset of one domain alone is given in section 12.
 
 4. Receive capture
@@ -347,7 +356,8 @@ when the global configuration loads (section 11), which happens only while
 every carrier is idle, and it then empties every ring.
 
 A slot is admitted at its first data symbol when the carrier has fewer than
-10 admitted slots that the interpolator has not finished draining. Each data
+10 admitted slots that the interpolator has not finished draining, and when
+the pilot store can serve the slot's window (7.4). Each data
 symbol of an admitted slot is written to the ring if the ring has a free
 entry. If it has none, the slot is aborted: the ring's write pointer returns
 to the slot's first entry and the rest of the slot is discarded. A slot that
@@ -434,10 +444,25 @@ and 1/V is close to inv x 2^-(13 + msb).
 
 The estimates of a carrier are written to the pilot store in arrival order,
 at the carrier's 7-bit write pointer, which a core reset clears and every
-pilot block advances by one, across bursts. The words of one burst are
-therefore never overwritten by the next burst's while a window may still
-need them: a carrier holds at most 10 admitted slots, whose windows reach at
-most 25 blocks back. When the block index m within the burst is 8 or more,
+pilot block advances by one, across bursts.
+
+A queued slot whose window is not yet in the interpolator's window registers
+reads it from the pilot store later (8.2), however long the drain waits. The
+rows from the first block of the oldest such window to the last block of the
+newest queued slot are therefore held. A block whose row is held is not
+written, but its pointer still advances, so a held window keeps the
+estimates of its close whatever follows. A block that is not written is
+lost, and no admitted slot may need it. A slot n is therefore admitted (6.3)
+only when the last min(n, 7) + 1 blocks that the carrier completed were all
+written, and when at least 10 rows from the write pointer on lie outside the
+held rows, so that its own block and the 8 after it are written. The count
+of written blocks is taken with one to spare, because the slot's own block
+may not be written yet when its first data symbol arrives. Without
+backpressure the held rows span at most 25 blocks, so a slot is refused
+only when the oldest held window begins more than 118 blocks before the
+write pointer, or while one of the carrier's last 8 blocks is a lost one.
+
+When the block index m within the burst is 8 or more,
 the window of slot m - 8 closes with that estimate. At a burst end with L complete pilot blocks, the
 windows of slots max(0, L - 8) to L - 1 close in order, one a cycle at most.
 
@@ -460,7 +485,10 @@ The interpolator keeps, for each carrier, a queue of up to 10 closed admitted
 slots in slot order, and a count of dropped slots that follow the last one
 queued. A close of a dropped slot adds to that count. A close of an admitted
 slot takes the count as the number of drop markers to emit before it, and
-clears it. When the queue is empty, pending drops are emitted at once.
+clears it. When the queue is empty, pending drops are emitted at once. The
+count and the number of markers owed to each queued slot are 16 bits, like
+SLOT_DROPS. They saturate at 65,535 dropped slots between two admitted ones,
+which takes a stall of at least 0.16 s at 52 Msym/s.
 
 8.2 Window
 ----------
@@ -632,6 +660,11 @@ A carrier is idle when it is not in a burst, the estimator has no window of
 it to close, and the interpolator holds no slot of it. After a core reset the
 shadows load from the register file as if every group had been written.
 After a cfg reset alone, nothing loads until the host writes a group again.
+A core_clk copy of cfg_rst_n, taken through a two-stage synchronizer, drops
+every load still waiting and blocks new loads and window accesses while it
+is low. It falls no later than the cfg domain's own synchronous copy, so a
+write whose load still waits when cfg_rst_n falls is lost with the register
+file.
 
 Loading the global group empties the rings and restarts the computation of
 the point energies, which takes 64 cycles; a carrier's first LLR comes at

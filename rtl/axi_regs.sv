@@ -101,22 +101,32 @@ module axi_regs #(
   assign ar_held_next = (ar_held | (s_axi_arvalid & s_axi_arready)) & ~r_done;
 
   // Each channel takes one transfer and holds it until its response has
-  // gone, so the ready outputs are low in reset and while a transfer waits
+  // gone. The held flags steer the boundary registers, so they take the
+  // synchronous reset.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      aw_held <= 1'b0;
+      w_held  <= 1'b0;
+      ar_held <= 1'b0;
+    end else begin
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
+      ar_held <= ar_held_next;
+    end
+  end
+
+  // The readies drop as the reset input falls, and rise only after the
+  // synchronous copy has released the held flags as well, since either
+  // copy can leave reset one cycle before the other
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aw_held       <= 1'b0;
-      w_held        <= 1'b0;
-      ar_held       <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      aw_held       <= aw_held_next;
-      w_held        <= w_held_next;
-      ar_held       <= ar_held_next;
-      s_axi_awready <= ~aw_held_next;
-      s_axi_wready  <= ~w_held_next;
-      s_axi_arready <= ~ar_held_next;
+      s_axi_awready <= srst_n & ~aw_held_next;
+      s_axi_wready  <= srst_n & ~w_held_next;
+      s_axi_arready <= srst_n & ~ar_held_next;
     end
   end
 
@@ -189,12 +199,67 @@ module axi_regs #(
   assign write_error = (aw_addr[13:12] == 2'd3) |
                        ((aw_addr[13:12] == REGION_REGS) & (aw_addr[11:2] == CLASS_SEL) & class_bad);
 
-  logic window_write;
+  logic       window_write;
+  state_t     state_next;
+  logic       write_respond;
+  logic       read_respond;
+  logic [1:0] response;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_comb begin
+    state_next    = state;
+    write_respond = 1'b0;
+    read_respond  = 1'b0;
+    response      = OKAY;
+
+    case (state)
+      IDLE: begin
+        if (window_start) begin
+          state_next = WINDOW;
+        end else if (serve_write && (!write_is_window || write_refused)) begin
+          state_next    = RESPOND;
+          write_respond = 1'b1;
+          response      = (write_is_window ? write_refused : write_error) ? SLVERR : OKAY;
+        end else if (serve_read && (!read_is_window || read_refused)) begin
+          state_next   = RESPOND;
+          read_respond = 1'b1;
+          response     = (read_is_window && read_refused) ? SLVERR : OKAY;
+        end
+      end
+
+      WINDOW: begin
+        if (window_end) begin
+          state_next    = RESPOND;
+          write_respond = window_write;
+          read_respond  = ~window_write;
+          response      = (host_err || !core_up) ? SLVERR : OKAY;
+        end
+      end
+
+      default: begin
+        if (b_done || r_done) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  // The state steers the boundary registers and takes the synchronous reset
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       state        <= IDLE;
       window_write <= 1'b0;
+    end else begin
+      state <= state_next;
+      if (state == IDLE && window_start) begin
+        window_write <= serve_write;
+      end
+    end
+  end
+
+  // Responses drop as the reset input falls, and a transfer in progress is
+  // lost
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= OKAY;
       s_axi_rvalid <= 1'b0;
@@ -206,42 +271,14 @@ module axi_regs #(
       if (r_done) begin
         s_axi_rvalid <= 1'b0;
       end
-
-      case (state)
-        IDLE: begin
-          if (window_start) begin
-            state        <= WINDOW;
-            window_write <= serve_write;
-          end else if (serve_write && (!write_is_window || write_refused)) begin
-            state        <= RESPOND;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp  <= (write_is_window ? write_refused : write_error) ? SLVERR : OKAY;
-          end else if (serve_read && (!read_is_window || read_refused)) begin
-            state        <= RESPOND;
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp  <= (read_is_window && read_refused) ? SLVERR : OKAY;
-          end
-        end
-
-        WINDOW: begin
-          if (window_end) begin
-            state <= RESPOND;
-            if (window_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp  <= (host_err || !core_up) ? SLVERR : OKAY;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= (host_err || !core_up) ? SLVERR : OKAY;
-            end
-          end
-        end
-
-        default: begin
-          if (b_done || r_done) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      if (write_respond) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp  <= response;
+      end
+      if (read_respond) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rresp  <= response;
+      end
     end
   end
 

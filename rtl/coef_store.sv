@@ -5,6 +5,7 @@
 module coef_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             srst_n,
   input  logic             scan_en,
   input  logic             cr_valid,
   input  logic [7:0]       cr_row,
@@ -110,11 +111,19 @@ module coef_store (
     if (!rst_n) begin
       host_valid <= 1'b0;
       read_valid <= 1'b0;
-      h_done     <= 1'b0;
     end else begin
       host_valid <= h_valid;
       read_valid <= host_valid;
-      h_done     <= read_valid;
+    end
+  end
+
+  // h_done reaches host_ack in the same cycle, so it takes the synchronous
+  // reset
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      h_done <= 1'b0;
+    end else begin
+      h_done <= read_valid;
     end
   end
 

@@ -6,6 +6,7 @@ module core_config (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   srst_n,
+  input  logic                   cfg_rst_n,
   input  logic                   scan_en,
 
   input  logic [3:0]             reg_carrier_en,
@@ -69,6 +70,22 @@ module core_config (
 );
 
   // ==========================================================================
+  // cfg reset
+  // ==========================================================================
+
+  // Low while the register file is held in reset or about to be. The copy
+  // falls no later than the cfg domain's own synchronous copy, because every
+  // cfg_clk edge is also a core_clk edge.
+  logic cfg_up;
+
+  sync_2ff #(.WIDTH(1), .RESET_VALUE(0)) u_cfg_up_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_n),
+    .q     (cfg_up)
+  );
+
+  // ==========================================================================
   // Write strobes
   // ==========================================================================
 
@@ -107,7 +124,9 @@ module core_config (
   assign idle     = ~(in_burst | est_busy | interp_busy);
   assign all_idle = (&idle) & pipe_empty;
 
-  // Every group is pending after a core reset, as if it had been written
+  // Every group is pending after a core reset, as if it had been written.
+  // A cfg reset drops every pending load and blocks new ones, since the
+  // register file no longer holds what was written.
   logic       global_pending;
   logic [3:0] carrier_pending;
   logic       class_pending;
@@ -115,15 +134,19 @@ module core_config (
   logic [3:0] carrier_load;
   logic       class_load;
 
-  assign global_load  = global_pending & all_idle;
-  assign carrier_load = carrier_pending & idle;
-  assign class_load   = class_pending | class_strobe;
+  assign global_load  = cfg_up & global_pending & all_idle;
+  assign carrier_load = {4{cfg_up}} & carrier_pending & idle;
+  assign class_load   = cfg_up & (class_pending | class_strobe);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       global_pending  <= 1'b1;
       carrier_pending <= 4'hF;
       class_pending   <= 1'b1;
+    end else if (!cfg_up) begin
+      global_pending  <= 1'b0;
+      carrier_pending <= '0;
+      class_pending   <= 1'b0;
     end else begin
       global_pending  <= (global_pending & ~global_load) | global_strobe;
       carrier_pending <= (carrier_pending & ~carrier_load) | {4{carrier_strobe}};
@@ -254,17 +277,30 @@ module core_config (
 
   // A class is busy while the register file or a core shadow selects it,
   // or while a slot that latched it is held
+  logic [4:0] class_held;
+  logic [4:0] class_held_q;
   logic [4:0] class_in_use;
 
   always_comb begin
-    class_in_use = class_busy;
+    class_held   = class_busy;
+    class_in_use = class_held_q;
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 5; k++) begin
-        if (reg_class[c] == 3'(k) || sh_class[c] == 3'(k)) begin
+        if (sh_class[c] == 3'(k)) begin
+          class_held[k] = 1'b1;
+        end
+        if (reg_class[c] == 3'(k)) begin
           class_in_use[k] = 1'b1;
         end
       end
     end
+  end
+
+  // The shadows and the held slots reset with the core input, so they are
+  // registered once before they reach host_ack and the status copy. A class
+  // turns busy through CLASS_SEL first, which is not delayed.
+  always_ff @(posedge clk) begin
+    class_held_q <= class_held;
   end
 
   // ==========================================================================
@@ -282,7 +318,7 @@ module core_config (
   logic       access_done;
   logic [31:0] access_rdata;
 
-  assign access_new     = host_req & ~host_ack & ~access_busy;
+  assign access_new     = cfg_up & host_req & ~host_ack & ~access_busy;
   assign access_pilot   = host_addr[12];
   assign access_class   = host_addr[11:9];
   assign access_refused = ~access_pilot & host_we & class_in_use[access_class];
@@ -291,17 +327,22 @@ module core_config (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_busy   <= 1'b0;
       coef_h_valid  <= 1'b0;
       pilot_h_valid <= 1'b0;
     end else begin
       coef_h_valid  <= access_new & ~access_pilot & ~access_refused;
       pilot_h_valid <= access_new & access_pilot;
-      if (access_new && !access_refused) begin
-        access_busy <= 1'b1;
-      end else if (access_done) begin
-        access_busy <= 1'b0;
-      end
+    end
+  end
+
+  // access_busy steers host_ack, so it takes the synchronous reset
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      access_busy <= 1'b0;
+    end else if (access_new && !access_refused) begin
+      access_busy <= 1'b1;
+    end else if (access_done) begin
+      access_busy <= 1'b0;
     end
   end
 
@@ -311,6 +352,30 @@ module core_config (
     coef_h_wdata <= host_wdata;
     coef_h_wstrb <= host_wstrb;
     pilot_h_word <= host_addr[10:2];
+  end
+
+  // ==========================================================================
+  // Status sources
+  // ==========================================================================
+
+  // The sources reset with the core input, at any time in the cycle, so
+  // they pass through plain registers before the status copies
+  logic [3:0]       busy_q;
+  logic             rx_live_q;
+  logic [7:0]       rx_drops_q;
+  logic [3:0][15:0] slot_drops_q;
+  logic [3:0][27:0] noise_var_q;
+  logic [3:0][7:0]  snr_lost_q;
+  logic [3:0][6:0]  pilot_ptr_q;
+
+  always_ff @(posedge clk) begin
+    busy_q       <= ~idle;
+    rx_live_q    <= rx_live;
+    rx_drops_q   <= rx_drops;
+    slot_drops_q <= slot_drops;
+    noise_var_q  <= noise_var;
+    snr_lost_q   <= snr_lost;
+    pilot_ptr_q  <= pilot_ptr;
   end
 
   // ==========================================================================
@@ -348,14 +413,14 @@ module core_config (
       st_pilot_ptr  <= '0;
     end else begin
       core_up       <= 1'b1;
-      st_busy       <= ~idle;
+      st_busy       <= busy_q;
       st_class_busy <= class_in_use;
-      st_rx_live    <= rx_live;
-      st_rx_drops   <= rx_drops;
-      st_slot_drops <= slot_drops;
-      st_noise_var  <= noise_var;
-      st_snr_lost   <= snr_lost;
-      st_pilot_ptr  <= pilot_ptr;
+      st_rx_live    <= rx_live_q;
+      st_rx_drops   <= rx_drops_q;
+      st_slot_drops <= slot_drops_q;
+      st_noise_var  <= noise_var_q;
+      st_snr_lost   <= snr_lost_q;
+      st_pilot_ptr  <= pilot_ptr_q;
     end
   end
 

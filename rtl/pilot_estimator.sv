@@ -17,6 +17,11 @@ module pilot_estimator (
   input  logic [8:0]       bend_blocks,
   input  logic [3:0][15:0] drop_map,
   input  logic [3:0][2:0]  sh_class,
+  input  logic [3:0]       hold_any,
+  input  logic [3:0][6:0]  hold_low,
+  input  logic [3:0][6:0]  hold_span,
+  output logic [3:0]       store_room,
+  output logic [3:0][3:0]  store_clean,
 
   output logic             pw_valid,
   output logic [1:0]       pw_carrier,
@@ -513,6 +518,43 @@ module pilot_estimator (
   assign pilot_ptr = store_ptr;
 
   // ==========================================================================
+  // Rows held for queued windows
+  // ==========================================================================
+
+  // A block whose row is held keeps its pointer but is not written. The
+  // framer admits a slot only when its window has no such block: the last
+  // blocks before the admission were written (store_clean counts them, up
+  // to 8), and ten rows ahead of the pointer are free for the rest.
+  logic [3:0][6:0] hold_offset;
+  logic [3:0]      row_held;
+  logic            write_held;
+  logic [3:0][3:0] clean;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      hold_offset[c] = store_ptr[c] - hold_low[c];
+      row_held[c]    = hold_any[c] & (hold_offset[c] <= hold_span[c]);
+      store_room[c]  = ~hold_any[c] | (~row_held[c] & (hold_offset[c] <= 7'd118));
+    end
+  end
+
+  assign write_held = row_held[r1_carrier];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clean <= {4{4'd8}};
+    end else if (r1_valid) begin
+      if (write_held) begin
+        clean[r1_carrier] <= 4'd0;
+      end else if (clean[r1_carrier] != 4'd8) begin
+        clean[r1_carrier] <= clean[r1_carrier] + 4'd1;
+      end
+    end
+  end
+
+  assign store_clean = clean;
+
+  // ==========================================================================
   // Outputs
   // ==========================================================================
 
@@ -522,7 +564,7 @@ module pilot_estimator (
       cl_valid <= 1'b0;
       rc_valid <= 1'b0;
     end else begin
-      pw_valid <= r1_valid;
+      pw_valid <= r1_valid & ~write_held;
       cl_valid <= normal_close | end_go;
       rc_valid <= normal_recip | (end_go & ~end_dropped);
     end

@@ -5,6 +5,7 @@
 module pilot_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        srst_n,
   input  logic        scan_en,
 
   input  logic        pw_valid,
@@ -172,10 +173,18 @@ module pilot_store (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_read   <= 1'b0;
+      host_read <= 1'b0;
+    end else begin
+      host_read <= (|port0_select) & ~port0_write;
+    end
+  end
+
+  // host_read_q is h_done, which reaches host_ack in the same cycle, so it
+  // takes the synchronous reset
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       host_read_q <= 1'b0;
     end else begin
-      host_read   <= (|port0_select) & ~port0_write;
       host_read_q <= host_read;
     end
   end

@@ -12,6 +12,8 @@ module slot_framer (
   input  logic [3:0]       sh_carrier_en,
   input  logic [3:0][7:0]  sh_burst_len,
   input  logic [3:0][12:0] ring_free,
+  input  logic [3:0]       store_room,
+  input  logic [3:0][3:0]  store_clean,
   input  logic             slot_done_valid,
   input  logic [1:0]       slot_done_carrier,
   output logic             pil_valid,
@@ -134,6 +136,8 @@ module slot_framer (
     logic       block_complete;
     logic       free_ok;
     logic       admit_ok;
+    logic [3:0] window_blocks;
+    logic       store_ok;
     logic       slot_admit;
     logic       slot_abort;
     logic       slot_end;
@@ -160,8 +164,13 @@ module slot_framer (
     assign free_ok          = (ring_free[c] > {12'd0, pending_write[c]});
     assign admit_ok         = (admitted[c] < ADMIT_CAP);
 
+    // Window blocks up to this slot's own, counted with one to spare
+    // because the slot's block may not be written yet
+    assign window_blocks = (slot_index[c] < 8'd7) ? 4'(slot_index[c]) + 4'd1 : 4'd8;
+    assign store_ok      = store_room[c] & (store_clean[c] >= window_blocks);
+
     // Data symbols
-    assign slot_admit = continuing & is_first_data & admit_ok & free_ok;
+    assign slot_admit = continuing & is_first_data & admit_ok & free_ok & store_ok;
     assign slot_abort = continuing & ~is_pilot & writing[c] & ~free_ok;
     assign write_out[c] = slot_admit | (continuing & ~is_pilot & writing[c] & free_ok);
     assign begin_out[c] = slot_admit;

@@ -282,6 +282,7 @@ module touba_demod #(
     .clk            (core_clk_int),
     .rst_n          (core_arst_n),
     .srst_n         (core_srst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .scan_en        (scan_en),
     .reg_carrier_en (reg_carrier_en),
     .reg_mod        (reg_mod),
@@ -365,6 +366,11 @@ module touba_demod #(
   logic              sb_rd_valid;
   logic [1:0]        sb_rd_carrier;
   logic [23:0]       sb_rd_data;
+  logic [3:0]        store_room;
+  logic [3:0][3:0]   store_clean;
+  logic [3:0]        hold_any;
+  logic [3:0][6:0]   hold_low;
+  logic [3:0][6:0]   hold_span;
 
   slot_framer u_slot_framer (
     .clk               (core_clk_int),
@@ -376,6 +382,8 @@ module touba_demod #(
     .sh_carrier_en     (sh_carrier_en),
     .sh_burst_len      (sh_burst_len),
     .ring_free         (ring_free),
+    .store_room        (store_room),
+    .store_clean       (store_clean),
     .slot_done_valid   (slot_done_valid),
     .slot_done_carrier (slot_done_carrier),
     .pil_valid         (pil_valid),
@@ -453,6 +461,11 @@ module touba_demod #(
     .bend_blocks  (bend_blocks),
     .drop_map     (drop_map),
     .sh_class     (sh_class),
+    .hold_any     (hold_any),
+    .hold_low     (hold_low),
+    .hold_span    (hold_span),
+    .store_room   (store_room),
+    .store_clean  (store_clean),
     .pw_valid     (pw_valid),
     .pw_carrier   (pw_carrier),
     .pw_block     (pw_block),
@@ -496,6 +509,7 @@ module touba_demod #(
   pilot_store u_pilot_store (
     .clk        (core_clk_int),
     .rst_n      (core_arst_n),
+    .srst_n     (core_srst_n),
     .scan_en    (scan_en),
     .pw_valid   (pw_valid),
     .pw_carrier (pw_carrier),
@@ -514,6 +528,7 @@ module touba_demod #(
   coef_store u_coef_store (
     .clk      (core_clk_int),
     .rst_n    (core_arst_n),
+    .srst_n   (core_srst_n),
     .scan_en  (scan_en),
     .cr_valid (cr_valid),
     .cr_row   (cr_row),
@@ -585,6 +600,9 @@ module touba_demod #(
     .iss_msb           (iss_msb),
     .slot_done_valid   (slot_done_valid),
     .slot_done_carrier (slot_done_carrier),
+    .hold_any          (hold_any),
+    .hold_low          (hold_low),
+    .hold_span         (hold_span),
     .busy              (interp_busy),
     .class_busy        (class_busy),
     .pipe_empty        (pipe_empty)

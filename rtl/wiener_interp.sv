@@ -49,6 +49,9 @@ module wiener_interp #(
   output logic [4:0]            iss_msb,
   output logic                  slot_done_valid,
   output logic [1:0]            slot_done_carrier,
+  output logic [3:0]            hold_any,
+  output logic [3:0][6:0]       hold_low,
+  output logic [3:0][6:0]       hold_span,
   output logic [3:0]            busy,
   output logic [4:0]            class_busy,
   output logic                  pipe_empty
@@ -73,7 +76,7 @@ module wiener_interp #(
 
   logic [3:0][4:0]  tail;
   logic [3:0][4:0]  head;
-  logic [3:0][7:0]  pending;
+  logic [3:0][15:0] pending;
   logic [3:0][4:0]  anchor_entry;
   logic [3:0][3:0]  a_index;
   logic [3:0][2:0]  a_class;
@@ -83,8 +86,10 @@ module wiener_interp #(
   logic [6:0]       build_ptr;
   logic             build_follows;
   logic [3:0][3:0]  b_index;
-  logic [3:0][7:0]  b_drops;
+  logic [3:0][15:0] b_drops;
   logic [3:0]       b_rc_ok;
+  logic [3:0][3:0]  hold_entry;
+  logic [3:0][6:0]  hold_start;
   logic [1:0]       c_carrier;
   logic [3:0]       c_index;
   logic [13:0]      c_inv;
@@ -131,6 +136,8 @@ module wiener_interp #(
     .b_index       (b_index),
     .b_drops       (b_drops),
     .b_rc_ok       (b_rc_ok),
+    .h_index       (hold_entry),
+    .h_start       (hold_start),
     .c_carrier     (c_carrier),
     .c_index       (c_index),
     .c_inv         (c_inv),
@@ -374,6 +381,48 @@ module wiener_interp #(
   end
 
   // ==========================================================================
+  // Pilot store rows held
+  // ==========================================================================
+
+  // Queued slots whose windows are not yet in the window registers read
+  // them from the pilot store later, however long the drain waits. Their
+  // rows, from the first row of the oldest such window to the last block
+  // of the newest queued slot, are held against the estimator's writes.
+  logic [3:0][4:0] hold_pointer;
+  logic [3:0]      hold_live;
+  logic [3:0][6:0] newest_ptr;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      hold_pointer[c] = window_ok[c] ? entry_next(anchor_entry[c]) : anchor_entry[c];
+      hold_entry[c]   = hold_pointer[c][3:0];
+      hold_live[c]    = anchor_held[c] & (hold_pointer[c] != tail[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (admit && cl_carrier == 2'(c)) begin
+        newest_ptr[c] <= cl_last_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_any  <= '0;
+      hold_low  <= '0;
+      hold_span <= '0;
+    end else begin
+      hold_any  <= hold_live;
+      hold_low  <= hold_start;
+      for (int c = 0; c < 4; c++) begin
+        hold_span[c] <= newest_ptr[c] - hold_start[c];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Drain
   // ==========================================================================
 
@@ -429,7 +478,7 @@ module wiener_interp #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      busy[c] = (head[c] != tail[c]) | (pending[c] != 8'd0) | form_busy[c];
+      busy[c] = (head[c] != tail[c]) | (pending[c] != 16'd0) | form_busy[c];
     end
   end
 

@@ -9,9 +9,9 @@ module wiener_interp_drain #(
   input  logic                  rst_n,
 
   input  logic [3:0][4:0]       tail,
-  input  logic [3:0][7:0]       pending,
+  input  logic [3:0][15:0]      pending,
   output logic [3:0][3:0]       b_index,
-  input  logic [3:0][7:0]       b_drops,
+  input  logic [3:0][15:0]      b_drops,
   input  logic [3:0]            b_rc_ok,
   output logic [1:0]            c_carrier,
   output logic [3:0]            c_index,
@@ -174,7 +174,7 @@ module wiener_interp_drain #(
 
   logic [3:0][4:0] drain_entry;
   logic [3:0][6:0] drain_symbol;
-  logic [3:0][7:0] marks;
+  logic [3:0][15:0] marks;
   logic [5:0]      credit;
   logic            lane;
   logic            issued_last;
@@ -196,7 +196,7 @@ module wiener_interp_drain #(
       entry_held[c]   = (drain_entry[c] != tail[c]);
       fraction[c]     = (drain_symbol[c][6:3] == 4'd15) ? 3'd0 : drain_symbol[c][2:0];
       group_end[c]    = (drain_symbol[c][2:0] == 3'd7) || (drain_symbol[c] == LAST_SYMBOL);
-      marker_ready[c] = entry_held[c] ? (b_drops[c] != marks[c]) : (pending[c] != 8'd0);
+      marker_ready[c] = entry_held[c] ? (b_drops[c] != marks[c]) : (pending[c] != 16'd0);
       symbol_ready[c] = entry_held[c] && (b_drops[c] == marks[c]) && b_rc_ok[c]
                      && (prefetch_have[c] != 3'd0) && head_anchor_ready[c]
                      && ((fraction[c] == 3'd0) || head_delta_ready[c]);
@@ -257,7 +257,7 @@ module wiener_interp_drain #(
 
         // Markers ahead of the head slot are counted up to its drop count
         if (drain_grant[c] && marker_ready[c] && entry_held[c]) begin
-          marks[c] <= marks[c] + 8'd1;
+          marks[c] <= marks[c] + 16'd1;
         end
 
         if (drain_grant[c] && !marker_ready[c]) begin
@@ -265,7 +265,7 @@ module wiener_interp_drain #(
           if (drain_symbol[c] == LAST_SYMBOL) begin
             drain_symbol[c] <= 7'd0;
             drain_entry[c]  <= entry_next(drain_entry[c]);
-            marks[c]        <= 8'd0;
+            marks[c]        <= 16'd0;
           end else begin
             drain_symbol[c] <= drain_symbol[c] + 7'd1;
           end

@@ -33,8 +33,10 @@ module wiener_interp_queue (
   output logic [6:0]            w_ptr,
   output logic                  w_follows,
   input  logic [3:0][3:0]       b_index,
-  output logic [3:0][7:0]       b_drops,
+  output logic [3:0][15:0]      b_drops,
   output logic [3:0]            b_rc_ok,
+  input  logic [3:0][3:0]       h_index,
+  output logic [3:0][6:0]       h_start,
   input  logic [1:0]            c_carrier,
   input  logic [3:0]            c_index,
   output logic [13:0]           c_inv,
@@ -42,7 +44,7 @@ module wiener_interp_queue (
 
   output logic [3:0][4:0]       tail,
   output logic [3:0][4:0]       head,
-  output logic [3:0][7:0]       pending,
+  output logic [3:0][15:0]      pending,
   output logic [4:0]            class_busy
 );
 
@@ -67,7 +69,7 @@ module wiener_interp_queue (
   logic [3:0][DEPTH-1:0][13:0] entry_inv;
   logic [3:0][DEPTH-1:0][4:0]  entry_msb;
   logic [3:0][DEPTH-1:0]       entry_rc_ok;
-  logic [3:0][DEPTH-1:0][7:0]  entry_drops;
+  logic [3:0][DEPTH-1:0][15:0] entry_drops;
 
   logic [3:0]      gap;
   logic [3:0][3:0] rc_index;
@@ -79,14 +81,14 @@ module wiener_interp_queue (
 
   logic       admit;
   logic       rc_with_close;
-  logic [7:0] close_drops;
+  logic [15:0] close_drops;
   logic       take_pending;
   logic [2:0] close_low;
 
   assign admit         = cl_valid & ~cl_dropped;
   assign rc_with_close = rc_valid & admit & (rc_carrier == cl_carrier);
   assign take_pending  = mark_valid & ~mark_entry & (mark_carrier == cl_carrier);
-  assign close_drops   = pending[cl_carrier] - {7'd0, take_pending};
+  assign close_drops   = pending[cl_carrier] - {15'd0, take_pending};
   assign close_low     = (cl_slot < 8'd7) ? cl_slot[2:0] : 3'd7;
 
   // Every slot of a burst closes in order, so the slot follows the previous
@@ -100,11 +102,11 @@ module wiener_interp_queue (
   logic [3:0] count_drop;
   logic [3:0] take_drop;
 
-  // Saturate rather than wrap: 255 drops between two queued slots means a
-  // stall far beyond the reach of the pilot store anyway
+  // The count saturates at 65,535 drops between two queued slots, the range
+  // of SLOT_DROPS
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      count_drop[c] = cl_valid & cl_dropped & (cl_carrier == 2'(c)) & (pending[c] != 8'hff);
+      count_drop[c] = cl_valid & cl_dropped & (cl_carrier == 2'(c)) & (pending[c] != 16'hffff);
       take_drop[c]  = mark_valid & ~mark_entry & (mark_carrier == 2'(c));
     end
   end
@@ -125,9 +127,9 @@ module wiener_interp_queue (
         if (admit && cl_carrier == 2'(c)) begin
           tail[c]     <= entry_next(tail[c]);
           rc_index[c] <= tail[c][3:0];
-          pending[c]  <= 8'd0;
+          pending[c]  <= 16'd0;
         end else begin
-          pending[c] <= pending[c] + {7'd0, count_drop[c]} - {7'd0, take_drop[c]};
+          pending[c] <= pending[c] + {15'd0, count_drop[c]} - {15'd0, take_drop[c]};
         end
 
         if (pop_valid && pop_carrier == 2'(c)) begin
@@ -204,6 +206,18 @@ module wiener_interp_queue (
         end
         if (pop_carrier == 2'(c) && head[c][3:0] == 4'(i)) begin
           pop_class = entry_class[c][i];
+        end
+      end
+    end
+  end
+
+  // First pilot store row of the window of each carrier's entry h_index
+  always_comb begin
+    h_start = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (h_index[c] == 4'(i)) begin
+          h_start[c] = entry_ptr[c][i] - {3'd0, entry_span[c][i]} - {4'd0, entry_low[c][i]};
         end
       end
     end

@@ -186,8 +186,8 @@ reason = "Asynchronous reset inputs into one reset_sync per domain, which assert
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
-to     = ["u_core_srst.stage1", "u_cfg_srst.stage1"]
-reason = "Synchronous reset copies for the boundary registers. The raw reset enters the data input of a sync_2ff, so the copy asserts and releases on a clock edge of its own domain."
+to     = ["u_core_srst.stage1", "u_cfg_srst.stage1", "u_core_config.u_cfg_up_sync.stage1"]
+reason = "Synchronous reset copies for the boundary registers, and the core_clk copy of cfg_rst_n that stops the core's group loads while the register file is in reset. The raw reset enters the data input of a sync_2ff, so the copy asserts and releases on a clock edge of the synchronizer's domain."
 
 [[crossing]]
 scheme = "static"
