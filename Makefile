@@ -301,7 +301,7 @@ clean:
 # Sign-off reports
 # ==============================================================================
 
-.PHONY: clock-report lane-report gray-report
+.PHONY: clock-report lane-report gray-report reset-fanin
 
 REPORT_DIR     := $(BUILD)/reports
 REPORT_CORNERS := ss ff
@@ -345,6 +345,19 @@ lane-report: $(SRAM_LIBS) $(SRAM_LEFS)
 
 gray-report: $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call corner_report,gray_report,scripts/gray_report.tcl)
+
+# Asynchronously reset flops behind the boundary registers of the core_clk
+# and cfg_clk pair (specification section 3.3), on the synthesized netlist as
+# it stands, so that this never starts synthesis
+reset-fanin: $(SRAM_LIBS)
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/reset_fanin.txt
+	@NETLIST=$(NETLIST) SRAM_LIBS="$(SRAM_LIBS)" REPORT=$(REPORT_DIR)/reset_fanin.txt \
+	$(call layout_script,scripts/reset_fanin.tcl,$(REPORT_DIR)/reset_fanin.log) > /dev/null 2>&1; \
+	status=$$?; \
+	if [ -f $(REPORT_DIR)/reset_fanin.txt ]; then cat $(REPORT_DIR)/reset_fanin.txt; \
+	else tail -5 $(REPORT_DIR)/reset_fanin.log; echo "RESET FANIN FAIL: no report"; status=1; fi; \
+	exit $$status
 
 # ==============================================================================
 # Netlist of the layout
@@ -419,7 +432,7 @@ include integration.mk
 
 .PHONY: signoff signoff-layout signoff-full
 
-SIGNOFF_STEPS := signoff-layout clock-report lane-report gray-report sram-slew-probe reset-sim scan-sim \
+SIGNOFF_STEPS := signoff-layout reset-fanin clock-report lane-report gray-report sram-slew-probe reset-sim scan-sim \
                  equiv check-floorplan route-check handoff signoff-full
 
 # Every step runs after a failure too. The reports and the netlist are held to

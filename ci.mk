@@ -15,7 +15,7 @@ PENDING_LIST   := tb/pending
 # check takes that stage's netlist
 CI_FLOW_TARGET ?= eco
 CI_LAYOUT_DEF  ?= $(FLOW_DIR)/7_eco.def
-CI_STEPS       ?= ci-bench ci-flow check-floorplan ci-early route-check ci-equiv
+CI_STEPS       ?= ci-bench ci-flow reset-fanin check-floorplan ci-early route-check ci-equiv
 
 # The steps run in make's dry run too, so that 'make -n ci' lists them all
 ci:

@@ -23,6 +23,9 @@ ci-bench          sign-off command on lock, design, bench, coverage and
                   mutants, into build/signoff_ci_bench
 ci-flow           synthesis and every layout stage to build/flow/7_eco.def
                   (``make eco``)
+reset-fanin       asynchronously reset flip-flops in the fan-in of the
+                  core_clk and cfg_clk boundary registers of the synthesized
+                  netlist (specification section 3.3), which fails on any
 check-floorplan   outline, utilization, macros, pins and scan chains of the
                   placed DEF
 ci-early          sign-off command with ``--early`` on build/flow/4_place.def,
@@ -106,6 +109,7 @@ stage.
 Step              What it runs
 ================  ==============================================================
 signoff-layout    synthesis, every layout stage and build/flow/7_eco.gds
+reset-fanin       section 1
 clock-report      clock trees at ss and ff
 lane-report       receive lane offsets at ss and ff
 gray-report       Gray-pointer delay and skew at ss and ff
