@@ -82,11 +82,11 @@ for match in instance.finditer(text):
     master, name, body = match.groups()
     pins = dict(pin.findall(body))
     cells[name] = (master, pins, match.start(), match.end())
-    kind = re.match(r"sky130_fd_sc_hd__(bufinv|clkinv|inv|clkbuf|buf|dlygate|dlymetal|clkdlybuf4s)_", master)
+    kind = re.match(r"sky130_fd_sc_hd__(bufinv|bufbuf|clkinvlp|clkinv|inv|clkbuf|buf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$", master)
     if kind and "A" in pins:
         output = pins.get("Y") or pins.get("X")
         if output:
-            drivers[output] = (pins["A"], kind.group(1) in ("bufinv", "clkinv", "inv"))
+            drivers[output] = (pins["A"], kind.group(1) in ("bufinv", "clkinvlp", "clkinv", "inv"))
 
 def root(net):
     inverted = False
