@@ -237,9 +237,12 @@ foreach net [$block getNets] {
 # ==============================================================================
 
 # Next chain element behind a net: a scan input, a lockup latch, or the port
-# behind its scan_en gate
+# behind its scan_en gate. Placement repair may resize a lockup latch or a
+# scan_out gate, so masters are compared without their drive strength.
 proc chain_next {net} {
     global lockup_master scan_out_gate_master
+    set lockup_family [regsub {_[0-9]+$} $lockup_master ""]
+    set gate_family   [regsub {_[0-9]+$} $scan_out_gate_master ""]
     set seen {}
     set queue [list $net]
     while {[llength $queue]} {
@@ -254,16 +257,16 @@ proc chain_next {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
+            set master [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
             set pin    [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 return [list flop $inst]
             }
-            if {$master eq $lockup_master && $pin eq "D"} {
+            if {$master eq $lockup_family && $pin eq "D"} {
                 return [list lockup $inst]
             }
             if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master] ||
-                ($master eq $scan_out_gate_master && $pin eq "A")} {
+                ($master eq $gate_family && $pin eq "A")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
