@@ -154,7 +154,7 @@ it. Bench runs are named by their ``+test`` plusarg (tb/README.rst).
      - minor
      - None: the 27-cycle limit applies without contention; the bench measures
        uncontended slots, and a contended slot's drain still starts within the
-       133 cycles that its ring's spare allows.
+       time that its ring's spare allows (specification section 6.4).
      - workload
    * - P5
      - A coefficient write that the core accepts in the cycle before

@@ -507,7 +507,7 @@ core_rst_n  the whole core domain, so bursts, rings, queued  The FIFO's write si
                                                              ends with SLVERR and leaves its word undefined,
                                                              so the host rewrites the class.
 cfg_rst_n   the AXI slave and the register file, and an AXI  The core keeps running on its shadows and loads
-            transfer in progress is lost                     nothing until the host writes a group again.
+            transfer in progress gets no response            nothing until the host writes a group again.
 ==========  ===============================================  ==================================================
 
 A domain leaves reset at the second rising edge of its own clock after its
@@ -515,7 +515,8 @@ pin rises (reset_sync, the specification, section 3.3). The boundary
 registers between core_clk and cfg_clk take their reset synchronously,
 through a two-stage copy of the pin, at the third rising edge after the
 pin falls. A reset must therefore stay low for at least three rising edges
-of its own clock, with the clock running.
+of its own clock, with the clock running. rx_fclk may stop while rx_rst_n is
+low, if it runs again for at least three rising edges before rx_rst_n rises.
 
 6.2 Power-up
 ------------
@@ -541,10 +542,13 @@ accepts one while the logic behind it is in reset.
 ==============  ==================================================================  ============================
 Port            First transfer                                                      Source
 ==============  ==================================================================  ============================
-AXI4-Lite       awready, wready and arready rise at the third cfg_clk rising edge   RTL of reset_sync and
-                after cfg_rst_n rises, so the first handshake is at the fourth.     axi_regs, the specification,
-                A window access also needs the core domain out of reset, or it      sections 12 and 13
-                ends with SLVERR.
+AXI4-Lite       awready, wready and arready rise at the third cfg_clk rising edge   RTL of reset_sync,
+                after cfg_rst_n rises, so the first handshake is at the fourth.     sync_2ff, core_config and
+                A window access also needs core_up. The slave passes one to the     axi_regs, the specification,
+                core from the third cfg_clk rising edge after core_rst_n rises,     sections 12 and 13
+                or from the second if that edge is the fourth core_clk rising
+                edge after it. A window access that it starts earlier ends with
+                SLVERR.
 Receive lanes   After rx_rst_n rises, symbols sampled before the 7th rx_fclk        the specification, section
                 rising edge are discarded and those from the 12th on are            5.3, the interface document,
                 accepted. After core_rst_n rises, symbols sampled before the 14th   section 2
@@ -553,7 +557,7 @@ Receive lanes   After rx_rst_n rises, symbols sampled before the 7th rx_fclk    
                 A symbol in between may go either way.
 LLR stream,     llr_valid and snr_valid stay low, and llr_ready and snr_ready are   the specification, sections
 SNR report      ignored, until the core domain leaves reset. A carrier's first      11.1 and 12
-                LLR comes at least 8 slots after its burst starts.
+                LLR comes at least one slot after its burst starts.
 ==============  ==================================================================  ============================
 
 7. Test

@@ -67,15 +67,18 @@ The front end sends one 28-bit symbol on every edge of rx_fclk. rx_i, rx_q,
 rx_valid, rx_start and rx_tag of one symbol change together, and are held
 from 2.0 ns before to 2.0 ns after the edge on which the block samples them.
 rx_start marks pilot 0 of slot 0 of a burst of the tagged carrier. A burst
-must carry BURST_LEN slots of 128 symbols. Symbols of different carriers may
-be interleaved in any order. Symbols with rx_valid low are ignored.
+carries BURST_LEN slots of 128 symbols, and a start of the same carrier
+before they end ends it early (specification, section 6.2). Symbols of
+different carriers may be interleaved in any order. Symbols with rx_valid
+low are ignored.
 
 After rx_rst_n rises, symbols sampled before the 7th rising edge of rx_fclk
 are discarded and symbols sampled from the 12th rising edge on are accepted.
 After core_rst_n rises, symbols sampled before the 14th core_clk rising edge
 are discarded and symbols sampled from the 3rd rx_fclk rising edge after the
 16th core_clk rising edge on are accepted. Between the two bounds a symbol
-may go either way (specification, section 5.3).
+may go either way, and every symbol after the first accepted one is accepted
+(specification, section 5.3).
 
 3. LLR and SNR streams
 ======================
@@ -107,7 +110,8 @@ Address          Region                        Access  Contents
 ===============  ============================  ======  =========================================
 
 Addresses in a region beyond its contents read 0 and ignore writes in the
-register and table regions, and end with SLVERR in the two windows.
+register and table regions, and end with SLVERR in the two windows. Writes
+that are ignored, to read-only registers included, end with OKAY.
 
 4.1 Registers
 -------------
@@ -134,10 +138,12 @@ Offset  Name          Access  Reset     Fields
 ======  ============  ======  ========  ========================================================
 
 SNR_LOST holds four 8-bit counters, carrier c in bits 8c+7:8c, of reports
-replaced before they were sent. All counters wrap. A write to CLASS_SEL with
-any field above 4 is refused with SLVERR and changes nothing. MODULATION and
-BURST_LEN form the carrier group and CARRIER_EN and the tables the global
-group (specification, section 11). Status registers are copies from the core
+replaced before they were sent. All counters wrap. A write to CLASS_SEL that
+sets a field above 4 is refused with SLVERR and changes nothing. Only the
+fields in bytes that the write strobes select are written and checked, so a
+field above 4 in a byte left out by the strobes does not refuse the write.
+MODULATION and BURST_LEN form the carrier group and CARRIER_EN and the
+tables the global group (specification, section 11). Status registers are copies from the core
 domain. RX_DROPS, SLOT_DROPS, NOISE_VAR, SNR_LOST, PILOT_PTR and STATUS bits 3:0 and
 12:8 read 0 while the core is in reset.
 
@@ -146,7 +152,8 @@ domain. RX_DROPS, SLOT_DROPS, NOISE_VAR, SNR_LOST, PILOT_PTR and STATUS bits 3:0
 
 Table t (0 for 16QAM, 1 for 32APSK), point k (0 to 31) is at 0x1000 + 0x80 t
 + 4 k, with Si in bits 7:0 and Sq in bits 15:8, each two's complement with
-128 standing for 1.0. Bits 31:16 read 0.
+128 standing for 1.0. Bits 31:16 read 0. Both tables reset to 0 with the
+cfg domain.
 
 4.3 Coefficient and pilot windows
 ---------------------------------
@@ -155,10 +162,12 @@ Coefficient word W = 128 c + 8 a + m holds taps 2m (bits 15:0) and 2m + 1
 (bits 31:16) of class c, anchor a. Pilot word P = 128 c + m holds the newest
 estimate that carrier c wrote at store pointer m: Ei in bits 15:0 and Eq in
 bits 31:16. Each carrier writes its pilot block estimates in arrival order,
-from pointer 0 after a core reset, wrapping after 127, across bursts.
-PILOT_PTR gives the pointer that each carrier writes next. Window accesses take a few core_clk cycles, and end with
-SLVERR while the core domain is in reset, and for a coefficient write to a
-busy class (specification, section 11.2).
+from pointer 0 after a core reset, wrapping after 127, across bursts. A
+block whose row a queued window still holds is not written, so the word
+keeps the older estimate (specification, section 7.4). PILOT_PTR gives the
+pointer that each carrier writes next. Window accesses take a few core_clk
+cycles, and end with SLVERR while the core domain is in reset, and for a
+coefficient write to a busy class (specification, section 11.2).
 
 5. Requests that meet
 =====================
@@ -169,10 +178,13 @@ given below.
 ==================================  =====================================================
 Requests                            Outcome
 ==================================  =====================================================
-AXI write and read in one cycle     The slave serves one transfer at a time. When a
-                                    write (address and data) and a read are both waiting
-                                    in one cycle, the write goes first, so a read of the
-                                    same register returns the new value.
+AXI write and read in one cycle     The slave serves one transfer at a time. A write
+                                    whose address and data it holds goes before a read
+                                    that it holds. While a write response waits for
+                                    bready, awready and wready stay low and arready high,
+                                    so a read presented with the next write is accepted
+                                    first and served before that write, returning the
+                                    old value.
 AXI write address before its data   The slave waits for both; either may come first.
 coefficient host write against      They never meet on one word: a class that the
 anchor read                         interpolator may read is busy, and writes to it are
@@ -187,5 +199,7 @@ read                                whose window has closed, and the framer neve
 configuration write against the     The core uses shadows that load only while the
 datapath                            carriers concerned are idle (CLASS_SEL: from the
                                     carrier's next window close).
-two SNR reports of one carrier      The newer replaces the older, and SNR_LOST counts it.
+two SNR reports of one carrier      The newer replaces an older one that still waits,
+                                    and SNR_LOST counts it. A report on the port is
+                                    never replaced (specification, section 10.2).
 ==================================  =====================================================

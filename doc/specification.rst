@@ -71,9 +71,12 @@ parameter of the block and is read by the host from the capability register.
 It is set to the value whose synthesized cell count comes nearest 90,000
 cells: the first synthesis of the full RTL gave 180,387 cells with two lanes
 and 139,138 with one (runs/place_first_rtl.rst), so the block is built with
-one lane. With
-one lane the block demaps at most 52 Msym/s, and the interface is then
-limited to two carriers and 50 Msym/s in total.
+one lane. With one lane the block demaps at most 52 Msym/s, and the interface
+is then limited to two carriers and 50 Msym/s in total, which means at most
+128 valid symbols in any 256 consecutive rx_fclk edges (2.56 us). Within that
+window the symbols may come on consecutive edges. The window is one slot at
+50 Msym/s, so bunched symbols never run further ahead of an even rate than
+the spare slot of section 6.4.
 
 The plan sized the block at about 88,000 cells with two lanes (plan column
 of runs/place_first_rtl.rst). The planned size is now the synthesized count
@@ -269,7 +272,8 @@ while core_clk runs. After core_rst_n rises, symbols sampled before the 14th
 core_clk rising edge are discarded, and symbols sampled from the 3rd rx_fclk
 rising edge after the 16th core_clk rising edge on are accepted. A symbol
 sampled inside the window is either discarded or accepted, together with the
-symbol that shares its FIFO word.
+symbol that shares its FIFO word, and every symbol after the first accepted
+one is accepted.
 
 5.4 Crossing bounds
 -------------------
@@ -374,29 +378,51 @@ closed its window.
 6.4 Longest llr_ready low time
 ------------------------------
 
-At the interface peak, the ring of a carrier holds the data of the eight
-slots behind the pilot block that closes the oldest window and of the slot
-draining, so one slot of spare remains under the cap of 10, or the ring's
-spare if that is smaller. The table gives the longest time llr_ready may
-stay low without a drop, counted from the moment the output queue (32 words)
-is full.
+Slot k of a carrier must leave the drain before the first data symbol of
+slot k + 10 reaches the framer, or slot k + 10 is refused at the cap of 10
+(6.3). With 1,024-entry rings the ring fills first, and each data symbol
+needs a free entry. The table gives the longest time llr_ready may stay low
+without a drop, counted from a cycle in which llr_valid is low, with evenly
+spaced symbols at the interface peak. It is the time allowed less the
+drain's own time for the slot, plus the cycles that the drain keeps running
+after llr_ready falls. The figures are derived as follows.
 
-==========  ==========  ===========  ================  ===========================
-Lanes       Carriers    Rate each    Ring              Longest llr_ready low time
-==========  ==========  ===========  ================  ===========================
-1           1           50 Msym/s    4,096 (cap 10)    one slot: 2.56 us
-                                                       (266 cycles)
-1           2           25 Msym/s    2,048 (cap 10)    one slot: 5.12 us
-                                                       (532 cycles)
-2           1           100 Msym/s   4,096 (cap 10)    one slot: 1.28 us
-                                                       (133 cycles)
-2           4           25 Msym/s    1,024             32 entries: 1.28 us
-                                                       (133 cycles)
-==========  ==========  ===========  ================  ===========================
+- The window of slot k closes when the framer takes pilot 3 of slot k + 8,
+  and the first data symbol of slot k + 10 reaches the framer 257 symbols
+  later, which is at least 534 cycles at 50 Msym/s, 267 at 100 Msym/s and
+  1,069 at 25 Msym/s.
+- The drain issues the slot's first item 11 cycles after the framer takes
+  that pilot symbol, and the framer's count of admitted slots drops 3 cycles
+  after the slot's last item.
+- The last of the slot's 124 items follows the first by 248 cycles with one
+  lane and 126 with two, because the second symbol waits for the slot's
+  second anchor.
+- When the windows of two carriers close together, one lane issues the last
+  item of the second slot 498 cycles after the first item of the first.
+- From a cycle with llr_valid low, the drain issues on its credits (32 less
+  the items in the lanes) and resumes 2 cycles after llr_ready rises, so the
+  low time exceeds the drain's delay by 49 cycles with one lane and 17 with
+  two.
+- With 1,024-entry rings the 32 spare entries last 133 cycles at 25 Msym/s,
+  and the six symbols that the drain reads ahead of each carrier cover its
+  time after the close.
+
+The figures of each case are listed below, in core_clk cycles.
+
+=====  ========  ==========  ==============  =======  =====  =======  ==========================
+Lanes  Carriers  Rate each   Ring            Allowed  Drain  Run-on   Longest llr_ready low time
+=====  ========  ==========  ==============  =======  =====  =======  ==========================
+1      1         50 Msym/s   4,096 (cap 10)  534      262    49       321 cycles (3.09 us)
+1      2         25 Msym/s   2,048 (cap 10)  1,069    512    49       606 cycles (5.83 us)
+2      1         100 Msym/s  4,096 (cap 10)  267      140    17       144 cycles (1.38 us)
+2      4         25 Msym/s   1,024           133      0      17       150 cycles (1.44 us)
+=====  ========  ==========  ==============  =======  =====  =======  ==========================
 
 With the one lane that the block is built with, the binding case is one
-carrier at 50 Msym/s, so the specification's figure is 266 core_clk cycles.
-With two lanes it would be 133 cycles.
+carrier at 50 Msym/s. Symbols bunched as section 2 allows can bring the
+first data symbol of slot k + 10 to 513 rx_fclk edges after pilot 3 of slot
+k + 8, one cycle earlier, so the specification's figure is 320 core_clk
+cycles. With two lanes and evenly spaced symbols it would be 144 cycles.
 
 7. Pilot estimation
 ===================
@@ -630,9 +656,11 @@ gives no report.
 
 Each carrier has room for one report. snr_data, snr_tag (the carrier) and
 snr_valid follow the same valid/ready rule as the LLR stream. Pending reports
-leave in carrier order, lowest first. A report that arrives while its
-carrier's previous report is still waiting replaces it, and the carrier's
-SNR_LOST counter increments.
+leave in carrier order, lowest first. A report on the port (snr_valid high)
+has left its carrier's room and is never replaced, and a newer report of
+that carrier waits in the room behind it. A report that arrives while its
+carrier's previous report is still waiting in the room replaces it, and the
+carrier's SNR_LOST counter increments.
 
 11. Configuration
 =================
@@ -667,8 +695,9 @@ write whose load still waits when cfg_rst_n falls is lost with the register
 file.
 
 Loading the global group empties the rings and restarts the computation of
-the point energies, which takes 64 cycles; a carrier's first LLR comes at
-least 8 slots after its burst starts, so the energies are always ready.
+the point energies, which takes 64 cycles. A carrier's first LLR comes at
+least one slot (128 symbols, at least 128 cycles) after its burst starts, so
+the energies are always ready.
 The point and energy shadows (2,048 flip-flops) run on clock gates of their
 own, opened by the global load and by each energy write, since they hold
 still between loads.
@@ -702,13 +731,22 @@ core_rst_n  The whole core domain resets: bursts, rings, queued slots, LLRs
             discards symbols until the read side is live again (5.3).
             llr_valid and snr_valid are low in reset. AXI accesses to the
             SRAM windows in reset, and any that were waiting, end with
-            SLVERR; register accesses are served. A coefficient write that
-            was already on its way to the SRAM when the reset fell also ends
-            with SLVERR, and its word is undefined, so the host rewrites
-            the class after a core reset.
+            SLVERR, and register accesses are served. A window access
+            whose store access was complete when core_rst_n fell can still
+            be acknowledged, and it ends with OKAY and its data when the
+            slave sees the acknowledge at a cfg_clk edge up to the third
+            core_clk rising edge after the fall, because the boundary
+            registers take the reset at that edge (3.3). The coefficient and pilot stores keep their words,
+            and each carrier's pilot pointer restarts at 0. A coefficient
+            write that was already on its way to the SRAM when the reset
+            fell ends with SLVERR and leaves its word undefined, so the host
+            rewrites that class after a core reset.
 cfg_rst_n   The AXI slave and the register file reset. An AXI transfer in
-            progress is lost. The core keeps running on its shadows and
-            loads nothing until the host writes a group again.
+            progress gets no response. A register write whose response has
+            not come may or may not have reached the core shadows (a
+            CLASS_SEL write can be loaded before the reset). The core keeps
+            running on its shadows and loads nothing until the host writes a
+            group again.
 ==========  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
@@ -749,7 +787,7 @@ which admitted slots are waiting and llr_ready is high), ``FIGURE lanes N``
 The goal is at least 50 Msym/s per lane.
 
 The latency runs from the core_clk edge at which the word holding a pilot
-block's last symbol enters the framer's input register (5.1) to the edge at
+block's last symbol enters the FIFO's output register (5.1) to the edge at
 which llr_valid rises with the first LLR word of the slot whose window that
 block closes, without contention from other carriers. It is at most 27
 cycles. The planned budget is below.
