@@ -96,9 +96,7 @@
    "+test=cfg_reset",
    "+test=axi",
    "+test=stalls",
-   "+test=long_stall",
-   "+test=drop_count",
-   "+test=cfg_load"
+   "+test=long_stall"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1914,6 +1914,7 @@ module touba_demod_tb;
       interleave('{0, 1, -1, -1});
     else
       interleave('{0, 1});
+    build_cfg_load();
   endtask
 
   // Carrier 0 moves from class 0 to the spare class 3 after block 9, so
@@ -1962,11 +1963,13 @@ module touba_demod_tb;
   // Long stalls, drop counts and cfg resets
   // ============================================================================
 
+  // Each part of the long_stall run sends one carrier and ends with a
+  // receive reset. stall_from is -1 for a part that keeps llr_ready high.
+  int part_carrier [$];
   int stall_from [$];
   int stall_to [$];
   int rx_reset_at [$];
   int part_last [$];
-  int stall_carrier = 0;
   int load_bursts [$];
   int load_write_at = 0;
   int table_write_at = 0;
@@ -1983,92 +1986,103 @@ module touba_demod_tb;
       interleave('{carrier});
   endfunction
 
+  // Parts after the first wait in a hold
+  function automatic void open_part(int carrier, bit stalled);
+    if (part_carrier.size() != 0)
+      schedule_hold();
+    part_carrier.push_back(carrier);
+    stall_from.push_back(stalled ? schedule.size() : -1);
+  endfunction
+
   // The burst still open is ended by a receive reset a few edges after its
   // last symbol. The port stays idle well past the 12th rising edge after
   // the release.
-  function automatic void schedule_rx_reset();
+  function automatic void close_part(int stall_end = -1);
+    stall_to.push_back(stall_end);
     align_rising();
     rx_reset_at.push_back(schedule.size() + 8);
     schedule_idle(80);
-  endfunction
-
-  function automatic void stall_from_here();
-    stall_from.push_back(schedule.size());
-  endfunction
-
-  // Part A holds llr_ready low for 140 slot times from the first start of a
-  // 200-slot burst of BURST_LEN 0, so that the admitted slots wait while the
-  // pilot store pointer wraps. Part B keeps llr_ready high and lets 200
-  // one-block bursts wrap the pointer while the last eight slots of the
-  // burst before them drain.
-  task automatic build_long_stall();
-    set_config(4'b0010, 4'b0010, '{0, 2, 0, 0}, '{0, 0, 0, 0}, 5'b00100);
-    stall_carrier = 1;
-    stall_from_here();
-    stream_burst(add_burst(1, 0, 200 * SLOT_SYMBOLS));
-    interleave_peak(1);
-    stall_to.push_back(stall_from[0] + 140 * slot_edges());
-    schedule_rx_reset();
     part_last.push_back(bursts.size() - 1);
+  endfunction
 
-    schedule_hold();
-    stream_burst(add_burst(1, 0, 16 * SLOT_SYMBOLS));
-    for (int b = 0; b < 200; b++)
-      stream_burst(add_burst(1, 0, PILOTS));
-    stream_burst(add_burst(1, 0, 16 * SLOT_SYMBOLS));
-    interleave_peak(1);
-    schedule_rx_reset();
-
-    drops_allowed = 1;
-    drop_window   = 1;
-  endtask
-
-  // Class 3 is loaded with zero taps, so every LLR is 0 and only the order
-  // of data slots and markers is checked. A 256-slot burst and a 24-slot
-  // burst come under llr_ready low for 272 slot times, then a 12-slot burst,
-  // 300 one-block bursts and a 12-slot burst, with llr_ready low from the
-  // first start to slot 4 of the last burst. Each stall leaves more than 256
-  // dropped slots behind the last admitted one.
-  task automatic build_drop_count();
-    set_config(4'b1000, 4'b0000, '{0, 0, 0, 3}, '{0, 0, 0, 0}, 5'b01000);
-    stall_carrier = 3;
+  // Carrier 1 on class 2 comes first, then carrier 3 on class 3, which
+  // holds zero taps, so that every LLR of carrier 3 is 0 and only the order
+  // of its data slots and markers is checked.
+  //
+  // Part A holds llr_ready low for 140 slot times from the first start of a
+  // 200-slot burst, so that the admitted slots wait while the pilot store
+  // pointer wraps. Part B keeps llr_ready high and lets 200 one-block
+  // bursts wrap the pointer while the last eight slots of the burst before
+  // them drain. In part C a 256-slot burst and a 24-slot burst come under
+  // llr_ready low for 272 slot times. In part D a 12-slot burst, 300
+  // one-block bursts and a 12-slot burst come under llr_ready low from the
+  // first start to slot 4 of the last burst. Parts C and D each leave more
+  // than 256 dropped slots behind the last admitted one.
+  task automatic build_long_stall();
+    set_config(4'b0010, 4'b0010, '{0, 2, 0, 3}, '{0, 0, 0, 0}, 5'b01100);
     for (int w = 384; w < 512; w++) begin
       coef_words[w] = '0;
       model_cfg.set_coefficient(w, '0);
     end
 
-    stall_from_here();
+    open_part(1, 1);
+    stream_burst(add_burst(1, 0, 200 * SLOT_SYMBOLS));
+    interleave_peak(1);
+    close_part(stall_from[0] + 140 * slot_edges());
+
+    open_part(1, 0);
+    stream_burst(add_burst(1, 0, 16 * SLOT_SYMBOLS));
+    for (int b = 0; b < 200; b++)
+      stream_burst(add_burst(1, 0, PILOTS));
+    stream_burst(add_burst(1, 0, 16 * SLOT_SYMBOLS));
+    interleave_peak(1);
+    close_part();
+
+    open_part(3, 1);
     stream_burst(add_burst(3, 0));
     stream_burst(add_burst(3, 0, 24 * SLOT_SYMBOLS));
     interleave_peak(3);
-    stall_to.push_back(stall_from[0] + 272 * slot_edges());
-    schedule_rx_reset();
-    part_last.push_back(bursts.size() - 1);
+    close_part(stall_from[2] + 272 * slot_edges());
 
-    schedule_hold();
-    stall_from_here();
+    open_part(3, 1);
     stream_burst(add_burst(3, 0, 12 * SLOT_SYMBOLS));
     for (int b = 0; b < 300; b++)
       stream_burst(add_burst(3, 0, PILOTS));
     stream_burst(add_burst(3, 0, 12 * SLOT_SYMBOLS));
     interleave_peak(3);
-    stall_to.push_back(schedule.size() - 8 * slot_edges());
-    schedule_rx_reset();
+    close_part(schedule.size() - 8 * slot_edges());
 
     drops_allowed = 1;
     drop_window   = 1;
   endtask
 
-  // Carrier 2 on class 1 with 16QAM and BURST_LEN 14. A carrier group write
-  // during the first burst and a global group write during the third are
-  // each followed by a cfg reset while the carrier is busy. Between the
-  // two, the host writes the whole configuration again with BURST_LEN 13.
+  // Configuration of the load part of the cfg_reset run
+  task automatic load_config();
+    set_config(4'b0100, 4'b0000, '{0, 0, 1, 0}, '{0, 0, 14, 0}, class_mask);
+  endtask
+
+  // Carrier 2 on class 1 with 16QAM and BURST_LEN 14, after the bursts of
+  // the cfg reset. A carrier group write during the first burst and a
+  // global group write during the third are each followed by a cfg reset
+  // while the carrier is busy. Between the two, the host writes the whole
+  // configuration again with BURST_LEN 13.
+  //
+  // Bursts take the modulation and class in force when they are built, so
+  // the first part's configuration is put back for the initial writes.
   task automatic build_cfg_load();
-    int first;
-    set_config(4'b0100, 4'b0000, '{0, 0, 1, 0}, '{0, 0, 14, 0}, 5'b00010);
+    logic [3:0] enable;
+    logic [3:0] modulation;
+    int         classes [4];
+    int         lengths [4];
+    int         first;
+    enable     = cfg_enable;
+    modulation = cfg_modulation;
+    classes    = cfg_class;
+    lengths    = cfg_burst_len;
+    load_config();
+
     for (int b = 0; b < 4; b++) begin
-      if (b > 0)
-        schedule_hold();
+      schedule_hold();
       first = schedule.size();
       load_bursts.push_back(add_burst(2, (b < 2) ? 14 : 13));
       stream_burst(load_bursts[b]);
@@ -2079,6 +2093,8 @@ module touba_demod_tb;
         table_write_at = first + 5 * slot_edges();
     end
     quiet_holds = 1;
+
+    set_config(enable, modulation, classes, lengths, class_mask);
   endtask
 
   // ============================================================================
@@ -2216,7 +2232,7 @@ module touba_demod_tb;
   endtask
 
   // llr_ready low while slots drain, for 1,600 cycles with one lane and 800
-  // with two, well beyond the longest low time at the peak (532 and 133
+  // with two, well beyond the longest low time at the peak (320 and 144
   // cycles). Before that, snr_ready is low for 2,400 cycles across four
   // burst ends of carrier 1. The port register and the carrier's room hold
   // two reports, so at least one more must replace a waiting one.
@@ -2328,8 +2344,8 @@ module touba_demod_tb;
       end
   endtask
 
-  // llr_ready low from the end of the first burst for three quarters of
-  // the longest low time (266 cycles with one lane, 133 with two): its last
+  // llr_ready low from the end of the first burst for 200 cycles with one
+  // lane and 100 with two, within the longest low time (320 and 144): its last
   // eight slots wait while the next burst moves the noise variance on.
   task automatic run_single();
     start_traffic();
@@ -2412,6 +2428,7 @@ module touba_demod_tb;
 
   // A window read is under way as the cfg reset falls, and is lost. The
   // readies stay low in reset, and the first cycle after it serves a read.
+  // The load part follows.
   task automatic run_cfg_reset();
     logic [31:0] value;
     start_traffic();
@@ -2439,6 +2456,8 @@ module touba_demod_tb;
     read_value(STATUS, value);
     if (value[5:4] != 2'b11)
       fail($sformatf("STATUS %h after the cfg reset", value));
+
+    run_cfg_load();
   endtask
 
   task automatic stall_llr_ready(int index);
@@ -2537,28 +2556,59 @@ module touba_demod_tb;
       note($sformatf("carrier %0d: %0d slots dropped, each with its marker", carrier, value));
   endtask
 
-  // The second part of drop_count has a stall of its own
-  task automatic run_stall_parts();
-    start_traffic();
-    stall_llr_ready(0);
-    pulse_rx_reset(0);
-
-    wait_hold();
-    wait_caught_up();
-    check_drop_markers(stall_carrier);
-    wait_bursts_out(0, part_last[0]);
-    resume_traffic();
-    if (stall_from.size() > 1)
-      stall_llr_ready(1);
-    pulse_rx_reset(1);
+  // One carrier alone, loaded once all are idle
+  task automatic enable_only(int carrier);
+    cfg_enable = 4'b0001 << carrier;
+    write_expect(CARRIER_EN, {28'd0, cfg_enable}, OKAY);
+    axi_flush();
+    wait_core(100);
   endtask
 
-  // The waiting loads must be lost with the register file, so the shadows
-  // keep 16QAM, BURST_LEN 14 and then 13, class 1, carrier 2 enabled and
-  // the tables.
+  // A part starts once the one before has caught up, with every slot and
+  // report out and SLOT_DROPS equal to the markers.
+  task automatic run_stall_parts();
+    start_traffic();
+    foreach (part_carrier[p]) begin
+      if (p > 0) begin
+        wait_hold();
+        wait_caught_up();
+        check_drop_markers(part_carrier[p - 1]);
+        wait_bursts_out(0, part_last[p - 1]);
+        if (part_carrier[p] != part_carrier[p - 1])
+          enable_only(part_carrier[p]);
+        resume_traffic();
+      end
+      if (stall_from[p] >= 0)
+        stall_llr_ready(p);
+      pulse_rx_reset(p);
+    end
+  endtask
+
+  // Whole configuration, loaded while every carrier is idle
+  task automatic write_configuration();
+    for (int t = 0; t < 2; t++)
+      for (int k = 0; k < 32; k++)
+        write_expect(TABLES + 14'(128 * t + 4 * k), table_words[t][k], OKAY);
+    write_expect(MODULATION, {28'd0, cfg_modulation}, OKAY);
+    write_expect(BURST_LEN, burst_len_word(), OKAY);
+    write_expect(CLASS_SEL, class_word(cfg_class), OKAY);
+    write_expect(CARRIER_EN, {28'd0, cfg_enable}, OKAY);
+    axi_flush();
+    wait_idle();
+  endtask
+
+  // Once the bursts of the cfg reset are out, the host writes the load
+  // part's configuration. The waiting loads must be lost with the register
+  // file, so the shadows keep 16QAM, BURST_LEN 14 and then 13, class 1,
+  // carrier 2 enabled and the tables.
   task automatic run_cfg_load();
     logic [31:0] word;
-    start_traffic();
+    wait_hold();
+    wait_bursts_out(0, load_bursts[0] - 1);
+    wait_idle(60);
+    load_config();
+    write_configuration();
+    resume_traffic();
 
     // Carrier group
     wait_entry(load_write_at);
@@ -2577,17 +2627,9 @@ module touba_demod_tb;
     wait_bursts_out(load_bursts[1], load_bursts[1]);
     wait_idle(60);
 
-    // Whole configuration again, loaded while every carrier is idle
+    // Whole configuration again
     cfg_burst_len[2] = 13;
-    for (int t = 0; t < 2; t++)
-      for (int k = 0; k < 32; k++)
-        write_expect(TABLES + 14'(128 * t + 4 * k), table_words[t][k], OKAY);
-    write_expect(MODULATION, {28'd0, cfg_modulation}, OKAY);
-    write_expect(BURST_LEN, burst_len_word(), OKAY);
-    write_expect(CLASS_SEL, class_word(cfg_class), OKAY);
-    write_expect(CARRIER_EN, {28'd0, cfg_enable}, OKAY);
-    axi_flush();
-    wait_idle();
+    write_configuration();
     resume_traffic();
 
     // Global group
@@ -2605,9 +2647,10 @@ module touba_demod_tb;
     wait_bursts_out(load_bursts[3], load_bursts[3]);
   endtask
 
-  // The register file reads its reset values, while carrier 2's shadow
-  // still selects class 1 beside class 0 of CLASS_SEL
-  task automatic post_cfg_load();
+  // The register file reads its reset values. CLASS_SEL keeps class 0
+  // busy, and carrier 2's shadow class 1, which carrier 1 left when the
+  // load part's configuration was written.
+  task automatic post_cfg_reset();
     read_expect(CARRIER_EN, 0);
     read_expect(MODULATION, 0);
     read_expect(CLASS_SEL, 0);
@@ -2617,10 +2660,23 @@ module touba_demod_tb;
     axi_flush();
   endtask
 
+  // Every stalled carrier must drop slots
   task automatic post_stall();
-    check_drop_markers(stall_carrier);
-    if (burst_drops.size() == 0)
-      fail("the stall dropped no slot");
+    int drops [4];
+    bit stalled [4];
+    drops   = '{default: 0};
+    stalled = '{default: 0};
+    foreach (burst_drops[id])
+      drops[bursts[id].carrier] += burst_drops[id];
+    foreach (part_carrier[p])
+      if (stall_from[p] >= 0)
+        stalled[part_carrier[p]] = 1;
+    for (int c = 0; c < 4; c++)
+      if (stalled[c]) begin
+        check_drop_markers(c);
+        if (drops[c] == 0)
+          fail($sformatf("carrier %0d: the stalls dropped no slot", c));
+      end
     check_admission_cap();
   endtask
 
@@ -2645,8 +2701,8 @@ module touba_demod_tb;
     window_start = 1.0e12;
     case (test_name)
       "backpressure": watchdog_us = 900.0;
-      "long_stall":   watchdog_us = 1200.0;
-      "drop_count":   watchdog_us = 1500.0;
+      "cfg_reset":    watchdog_us = 700.0;
+      "long_stall":   watchdog_us = 2700.0;
       default:        watchdog_us = 500.0;
     endcase
     release_ns   = 163.0;
@@ -2670,8 +2726,6 @@ module touba_demod_tb;
       "axi":          build_axi();
       "stalls":       build_stalls();
       "long_stall":   build_long_stall();
-      "drop_count":   build_drop_count();
-      "cfg_load":     build_cfg_load();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     for (int c = 0; c < 4; c++)
@@ -2694,8 +2748,6 @@ module touba_demod_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "long_stall":   run_stall_parts();
-      "drop_count":   run_stall_parts();
-      "cfg_load":     run_cfg_load();
       default:        start_traffic();
     endcase
 
@@ -2712,9 +2764,8 @@ module touba_demod_tb;
       "axi":          post_axi();
       "backpressure": post_backpressure();
       "rates":        post_rates();
+      "cfg_reset":    post_cfg_reset();
       "long_stall":   post_stall();
-      "drop_count":   post_stall();
-      "cfg_load":     post_cfg_load();
       default:        ;
     endcase
 
