@@ -1966,11 +1966,13 @@ module touba_demod_tb;
   // Each part of the long_stall run sends one carrier and ends with a
   // receive reset. stall_from is -1 for a part that keeps llr_ready high.
   int part_carrier [$];
+  bit part_drops [$];
   int stall_from [$];
   int stall_to [$];
   int rx_reset_at [$];
   int part_last [$];
   int load_bursts [$];
+  int lone_slots [$];
   int load_write_at = 0;
   int table_write_at = 0;
 
@@ -1987,10 +1989,11 @@ module touba_demod_tb;
   endfunction
 
   // Parts after the first wait in a hold
-  function automatic void open_part(int carrier, bit stalled);
+  function automatic void open_part(int carrier, bit stalled, bit drops = 1);
     if (part_carrier.size() != 0)
       schedule_hold();
     part_carrier.push_back(carrier);
+    part_drops.push_back(drops);
     stall_from.push_back(stalled ? schedule.size() : -1);
   endfunction
 
@@ -2018,6 +2021,13 @@ module touba_demod_tb;
   // one-block bursts and a 12-slot burst come under llr_ready low from the
   // first start to slot 4 of the last burst. Parts C and D each leave more
   // than 256 dropped slots behind the last admitted one.
+  //
+  // Part E returns to carrier 1 with llr_ready high and no drop allowed.
+  // Each of its 13 groups is 11 one-block bursts, idle edges for the drain
+  // and a one-slot burst, so every one-slot burst finds nothing of its
+  // carrier queued. A group moves the store pointer by 12 rows, so from the
+  // eleventh group on, each one-slot burst begins 120 rows past the block of
+  // the one-slot burst ten admissions earlier, the depth of the slot queue.
   task automatic build_long_stall();
     set_config(4'b0010, 4'b0010, '{0, 2, 0, 3}, '{0, 0, 0, 0}, 5'b01100);
     for (int w = 384; w < 512; w++) begin
@@ -2052,8 +2062,18 @@ module touba_demod_tb;
     interleave_peak(3);
     close_part(schedule.size() - 8 * slot_edges());
 
-    drops_allowed = 1;
-    drop_window   = 1;
+    open_part(1, 0, 0);
+    for (int group = 0; group < 13; group++) begin
+      for (int b = 0; b < 11; b++)
+        stream_burst(add_burst(1, 0, PILOTS));
+      stream_gap(1, 160);
+      lone_slots.push_back(add_burst(1, 0, SLOT_SYMBOLS));
+      stream_burst(lone_slots[group]);
+    end
+    interleave_peak(1);
+    close_part();
+
+    drop_window = 1;
   endtask
 
   // Configuration of the load part of the cfg_reset run
@@ -2567,6 +2587,7 @@ module touba_demod_tb;
   // A part starts once the one before has caught up, with every slot and
   // report out and SLOT_DROPS equal to the markers.
   task automatic run_stall_parts();
+    drops_allowed = part_drops[0];
     start_traffic();
     foreach (part_carrier[p]) begin
       if (p > 0) begin
@@ -2576,6 +2597,7 @@ module touba_demod_tb;
         wait_bursts_out(0, part_last[p - 1]);
         if (part_carrier[p] != part_carrier[p - 1])
           enable_only(part_carrier[p]);
+        drops_allowed = part_drops[p];
         resume_traffic();
       end
       if (stall_from[p] >= 0)
@@ -2678,7 +2700,29 @@ module touba_demod_tb;
           fail($sformatf("carrier %0d: the stalls dropped no slot", c));
       end
     check_admission_cap();
+    check_lone_slots();
   endtask
+
+  // Each one-slot burst of part E must find every earlier slot of its
+  // carrier out of the port when its first data symbol is sampled.
+  function automatic void check_lone_slots();
+    foreach (lone_slots[k]) begin
+      int  id;
+      int  carrier;
+      real begun;
+      id      = lone_slots[k];
+      carrier = bursts[id].carrier;
+      if (!data_first.exists(id * 512)) begin
+        fail($sformatf("carrier %0d burst %0d: no first data symbol sampled", carrier, id));
+        continue;
+      end
+      begun = data_first[id * 512];
+      foreach (outcomes[carrier][j])
+        if (outcomes[carrier][j].burst_id < id && outcomes[carrier][j].finished >= begun)
+          fail($sformatf("carrier %0d burst %0d slot %0d still out when burst %0d began its data",
+                         carrier, outcomes[carrier][j].burst_id, outcomes[carrier][j].slot, id));
+    end
+  endfunction
 
   task automatic post_rates();
     note($sformatf("mini-bursts seen %0d, lost %0d", optional_seen[2], optional_lost[2]));
