@@ -47,14 +47,16 @@ if {$inverters % 2} {
 # ==============================================================================
 
 # Each cut halves a set by count across the longer side of its bounding box
-proc cut_points {points} {
+proc cut_points {points {low_count 0}} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    if {$low_count == 0} {
+        set low_count [expr {[llength $sorted] / 2}]
+    }
+    return [list [lrange $sorted 0 [expr {$low_count - 1}]] [lrange $sorted $low_count end]]
 }
 
 proc bisect {points depth index} {
@@ -72,15 +74,20 @@ proc point_spread {points} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Sets of at most size points within a spread (um) of half-perimeter
+# Sets of at most size points within a spread (um) of half-perimeter. A set
+# that is too large is cut into as few near-equal parts as the size allows,
+# since halving alone would leave, say, 40 sinks on four leaves of 10 where
+# three of 13 or 14 hold them.
 proc split_by_size {points size spread} {
-    if {![llength $points]} {
+    set count [llength $points]
+    if {!$count} {
         return {}
     }
-    if {[llength $points] == 1 || ([llength $points] <= $size && [point_spread $points] <= $spread * $::dbu)} {
+    if {$count == 1 || ($count <= $size && [point_spread $points] <= $spread * $::dbu)} {
         return [list $points]
     }
-    lassign [cut_points $points] low high
+    set parts [expr {max(2, ($count + $size - 1) / $size)}]
+    lassign [cut_points $points [expr {$count * ($parts / 2) / $parts}]] low high
     return [concat [split_by_size $low $size $spread] [split_by_size $high $size $spread]]
 }
 
