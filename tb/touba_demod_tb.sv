@@ -2010,7 +2010,7 @@ module touba_demod_tb;
 
   // Carrier 1 on class 2 comes first, then carrier 3 on class 3, which
   // holds zero taps, so that every LLR of carrier 3 is 0 and only the order
-  // of its data slots and markers is checked.
+  // of its data slots and markers is checked. Carriers 0 and 2 take class 2.
   //
   // Part A holds llr_ready low for 140 slot times from the first start of a
   // 200-slot burst, so that the admitted slots wait while the pilot store
@@ -2022,14 +2022,15 @@ module touba_demod_tb;
   // first start to slot 4 of the last burst. Parts C and D each leave more
   // than 256 dropped slots behind the last admitted one.
   //
-  // Part E returns to carrier 1 with llr_ready high and no drop allowed.
-  // Each of its 13 groups is 11 one-block bursts, idle edges for the drain
-  // and a one-slot burst, so every one-slot burst finds nothing of its
-  // carrier queued. A group moves the store pointer by 12 rows, so from the
-  // eleventh group on, each one-slot burst begins 120 rows past the block of
-  // the one-slot burst ten admissions earlier, the depth of the slot queue.
+  // Part E runs on carriers 0, 1, 2 and 3 in turn, each alone, with
+  // llr_ready high and no drop allowed. Each carrier's 13 groups are 11
+  // one-block bursts, idle edges for the drain and a one-slot burst, so
+  // every one-slot burst finds nothing of its carrier queued. A group moves
+  // the carrier's store pointer by 12 rows, so from the eleventh group on,
+  // each one-slot burst begins 120 rows past the block of the one-slot
+  // burst ten admissions earlier, the depth of the slot queue.
   task automatic build_long_stall();
-    set_config(4'b0010, 4'b0010, '{0, 2, 0, 3}, '{0, 0, 0, 0}, 5'b01100);
+    set_config(4'b0010, 4'b0010, '{2, 2, 2, 3}, '{0, 0, 0, 0}, 5'b01100);
     for (int w = 384; w < 512; w++) begin
       coef_words[w] = '0;
       model_cfg.set_coefficient(w, '0);
@@ -2062,16 +2063,18 @@ module touba_demod_tb;
     interleave_peak(3);
     close_part(schedule.size() - 8 * slot_edges());
 
-    open_part(1, 0, 0);
-    for (int group = 0; group < 13; group++) begin
-      for (int b = 0; b < 11; b++)
-        stream_burst(add_burst(1, 0, PILOTS));
-      stream_gap(1, 160);
-      lone_slots.push_back(add_burst(1, 0, SLOT_SYMBOLS));
-      stream_burst(lone_slots[group]);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      open_part(carrier, 0, 0);
+      for (int group = 0; group < 13; group++) begin
+        for (int b = 0; b < 11; b++)
+          stream_burst(add_burst(carrier, 0, PILOTS));
+        stream_gap(carrier, 160);
+        lone_slots.push_back(add_burst(carrier, 0, SLOT_SYMBOLS));
+        stream_burst(lone_slots[lone_slots.size() - 1]);
+      end
+      interleave_peak(carrier);
+      close_part();
     end
-    interleave_peak(1);
-    close_part();
 
     drop_window = 1;
   endtask
@@ -2682,23 +2685,28 @@ module touba_demod_tb;
     axi_flush();
   endtask
 
-  // Every stalled carrier must drop slots
+  // SLOT_DROPS of every carrier sent equals its markers, and every stalled
+  // carrier must drop slots
   task automatic post_stall();
     int drops [4];
+    bit sent [4];
     bit stalled [4];
     drops   = '{default: 0};
+    sent    = '{default: 0};
     stalled = '{default: 0};
     foreach (burst_drops[id])
       drops[bursts[id].carrier] += burst_drops[id];
-    foreach (part_carrier[p])
+    foreach (part_carrier[p]) begin
+      sent[part_carrier[p]] = 1;
       if (stall_from[p] >= 0)
         stalled[part_carrier[p]] = 1;
-    for (int c = 0; c < 4; c++)
-      if (stalled[c]) begin
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (sent[c])
         check_drop_markers(c);
-        if (drops[c] == 0)
-          fail($sformatf("carrier %0d: the stalls dropped no slot", c));
-      end
+      if (stalled[c] && drops[c] == 0)
+        fail($sformatf("carrier %0d: the stalls dropped no slot", c));
+    end
     check_admission_cap();
     check_lone_slots();
   endtask
