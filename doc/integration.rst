@@ -14,37 +14,39 @@ Touba-DEMOD integration notes
 of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
 registers and ordering rules are in the interface document, and its
 function in the specification. The layout figures below come from the ECO
-layout of commit 280d51f (build/flow/7_eco.def, run ``r12_pads``), the
+layout of commit 642b496 (build/flow/7_eco.def, run ``r13_split``), the
 candidate for release 1.1, whose core_clk tree is built by design
 (specification, section 17), through ``make eco``, ``make handoff`` and
-``make clock-offset``. The figures of sign-off timing, power, static drop
-and wire length come from the sign-off command's recorded run
-``signoff_r12_record`` on the same layout. The table gives the make target
-or run behind each kind of figure.
+``make clock-offset``. The layout is built from the flow files of commit
+642b496 with the RTL of commit 271a7b8. The figures of sign-off timing,
+power, static drop and wire length come from the sign-off command's
+recorded run ``signoff_r13_record`` on the same layout. The table gives the
+make target or run behind each kind of figure.
 
-The candidate is not released. It keeps the outline, the pins and the
-port budgets of release 1.0 (layout of commit 727d0e3, run
+The candidate is not released, and release 1.0 stays the release until a
+release run of the candidate passes. The candidate keeps the outline, the
+pins and the port budgets of release 1.0 (layout of commit 727d0e3, run
 ``signoff_release2``). Release 1.0's figures are quoted below only where
 they differ in a way that the chip must plan for.
 
-===========================  ==============================================
+===========================  =================================================
 Figures                      Made by
-===========================  ==============================================
+===========================  =================================================
 pin table (doc/pins.csv)     ``make pin-table`` (scripts/pin_table.py)
 clock offset, port timing    ``make clock-offset`` (scripts/clock_offset.tcl),
-at the pins                  layout of commit 280d51f, reports in
+at the pins                  layout of commit 642b496, reports in
                              build/integration
 clock insertion, receive     ``make handoff`` (the reports of
 lane timing                  ``make clock-report`` and ``make lane-report``),
-                             layout of commit 280d51f
-timing model, abstract,      ``make handoff``, layout of commit 280d51f
+                             layout of commit 642b496
+timing model, abstract,      ``make handoff``, layout of commit 642b496
 hand-off SDC
-sign-off slack, power,       sign-off run ``signoff_r12_record``, layout of
-static drop, wire length     commit 280d51f
+sign-off slack, power,       sign-off run ``signoff_r13_record``, layout of
+static drop, wire length     commit 642b496
 port and crossing slack      ``make interface-slack``
 (sections 4.2 and 5)         (scripts/interface_slack.py) on the timing
-                             tables of run ``signoff_r12_record``
-===========================  ==============================================
+                             tables of run ``signoff_r13_record``
+===========================  =================================================
 
 The hand-off set is built by ``make handoff`` from the same layout, in
 build/handoff. It contains the GDS, the abstract LEF, Liberty timing models
@@ -81,18 +83,19 @@ outside the outline, so the block asks for no halo of its own.
 ----------
 
 The layers are used as listed below, as read from the layout's DEF. The
-wire lengths are those of the routing check of run ``signoff_r12_record``
-on the layout of commit 280d51f. Signal routing stops at met4, and met5
-carries only the VDD and VSS straps.
+wire lengths are counted by the routing check's own rule from the shapes
+and the final DEF that run ``signoff_r13_record`` wrote for the layout of
+commit 642b496. Signal routing stops at met4, and met5 carries only the
+VDD and VSS straps.
 
 =======  ==========================================================  ============
 Layer    Use in the block                                            Signal wire
 =======  ==========================================================  ============
 li1      inside the cells, and the vias down to cell pins only       0
-met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,451 mm
-met2     signal routing, north and south pins                        2,081 mm
-met3     signal routing, clock trees, east and west pins             1,905 mm
-met4     signal routing, clock trees, vertical supply straps         906 mm
+met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,805 mm
+met2     signal routing, north and south pins                        2,250 mm
+met3     signal routing, clock trees, east and west pins             2,190 mm
+met4     signal routing, clock trees, vertical supply straps         1,015 mm
          (1.6 um wide, 27.14 um pitch), SRAM supply pins
 met5     VDD and VSS straps and pins only (section 8.1)              0
 =======  ==========================================================  ============
@@ -127,13 +130,14 @@ is a rectangle at the edge, 2.0 um deep into the block, 0.28 um wide on
 met2 and 0.30 um wide on met3. Positions are pin centres along the edge.
 The per-pin table, with every pin's side, layer, centre and size, is
 doc/pins.csv, which ``make pin-table`` writes from the layout's DEF. The
-table of the layout of commit 280d51f gives every pin the same side,
-layer, centre and size as release 1.0's table (commit 727d0e3), and the
-die and rows are the same.
+table of the layout of commit 642b496 gives every pin the same side,
+layer, centre and size as the tables of the earlier layouts of commits
+f95b68c and 280d51f and release 1.0's table (commit 727d0e3), and the die
+and rows are the same.
 
-======  =====  ===  ===  =====  ========================  ===============================
+======  =====  ===  ===  =====  ========================  ================================
 Side    Pins   In   Out  Layer  Span along the edge (um)  Groups
-======  =====  ===  ===  =====  ========================  ===============================
+======  =====  ===  ===  =====  ========================  ================================
 North   130    70   60   met2   x 588.11 to 3,255.19      AXI4-Lite, 110 pins at x 588.11
                                                           to 1,242.23 (6 um pitch), and
                                                           SNR report, 20 pins at x
@@ -147,7 +151,7 @@ South   40     24   16   met2   x 92.23 to 3,495.77       clocks, resets and tes
 West    29     29   0    met3   y 1,012.86 to 1,237.26    receive lanes (8 um pitch), with
                                                           rx_fclk in the middle at
                                                           y 1,125.06
-======  =====  ===  ===  =====  ========================  ===============================
+======  =====  ===  ===  =====  ========================  ================================
 
 3.2 Clock, reset and test pins
 ------------------------------
@@ -205,48 +209,51 @@ slack from cfg_clk to core_clk and hold slack from core_clk to cfg_clk. An
 earlier one costs hold slack from cfg_clk to core_clk and setup slack from
 core_clk to cfg_clk.
 
-``make clock-offset`` on the layout of commit 280d51f measures the worst
+``make clock-offset`` on the layout of commit 642b496 measures the worst
 register-to-register path in each direction at ss and ff, on the layout's
 own extracted parasitics. The table also gives the worst crossing path in
-the timing tables of run ``signoff_r12_record`` on the same layout, which
+the timing tables of run ``signoff_r13_record`` on the same layout, which
 extracts its own parasitics (``make interface-slack``). All figures include
 the uncertainties of section 4.1.
 
 =====================  ======  =============  =============  ============  ============
 Path                   Check   ss,            ff,            ss,           ff,
                                clock-offset,  clock-offset,  sign-off,     sign-off,
-                               280d51f        280d51f        280d51f       280d51f
+                               642b496        642b496        642b496       642b496
 =====================  ======  =============  =============  ============  ============
-cfg_clk to core_clk    setup   1.070          6.882          1.221         6.932
-cfg_clk to core_clk    hold    1.067          0.345          0.987         0.299
-core_clk to cfg_clk    setup   4.689          7.772          4.718         7.754
-core_clk to cfg_clk    hold    1.091          0.261          1.107         0.278
+cfg_clk to core_clk    setup   1.229          6.834          1.480         6.893
+cfg_clk to core_clk    hold    1.280          0.308          1.419         0.291
+core_clk to cfg_clk    setup   4.290          7.685          4.336         7.689
+core_clk to cfg_clk    hold    0.686          0.153          0.666         0.165
 =====================  ======  =============  =============  ============  ============
 
-The worst paths run from the register file into the core's host
-acknowledge, coefficient write and shadow registers (u_axi_regs.reg_class
-to u_core_config.host_ack, u_axi_regs.host_wdata to
-u_core_config.coef_h_wdata, u_axi_regs.reg_points to
-u_core_config.sh_point), and from the core's acknowledge, status and host
-read data registers back to the AXI registers (u_core_config.host_ack,
-u_core_config.host_rdata and u_core_config.st_snr_lost to
-u_axi_regs.s_axi_rdata, u_core_config.core_up to u_axi_regs.host_wdata).
-None passes through an SRAM. The allowed offset below takes the lesser of
-the two figures for each check, so that it holds on both extractions.
+The worst paths run from the register file into the core's host read
+data, coefficient word and shadow registers (u_axi_regs.reg_class to
+u_core_config.host_rdata, u_axi_regs.host_addr to
+u_core_config.coef_h_word, u_axi_regs.reg_points to
+u_core_config.sh_point), and from the core's status and host read data
+registers and its core_up flag back to the AXI read data
+(u_core_config.st_noise_var, u_core_config.host_rdata and
+u_core_config.core_up to u_axi_regs.s_axi_rdata). None passes through an
+SRAM. The allowed offset below takes the lesser of the two figures for each
+check, so that it holds on both extractions.
 
 =============================================  ========  ========  ========
 Offset of the cfg_clk edge against core_clk's  ss        ff        Both
 =============================================  ========  ========  ========
-cfg_clk later, at most                         1.070 ns  0.261 ns  0.261 ns
-cfg_clk earlier, at most                       0.987 ns  0.299 ns  0.299 ns
+cfg_clk later, at most                         0.666 ns  0.153 ns  0.153 ns
+cfg_clk earlier, at most                       1.280 ns  0.291 ns  0.291 ns
 =============================================  ========  ========  ========
 
 The chip must therefore hold the cfg_clk rising edge at its pin between
-0.299 ns before and 0.261 ns after the core_clk rising edge at its pin, at
+0.291 ns before and 0.153 ns after the core_clk rising edge at its pin, at
 both corners. Both bounds are hold checks at ff. The later bound is the
-hold check from core_clk to cfg_clk, and the earlier bound is the hold
-check from cfg_clk to core_clk. Release 1.0 allowed 0.145 ns earlier and
-0.248 ns later, so a chip that meets release 1.0's bounds meets these. Both
+hold check from core_clk to cfg_clk on the layout's own extraction, and
+the earlier bound is the hold check from cfg_clk to core_clk on the
+sign-off run's extraction. Release 1.0 allowed 0.145 ns earlier and 0.248 ns later.
+The earlier bound is therefore wider than release 1.0's, but the later
+bound is 0.095 ns narrower, so a chip that was planned for release 1.0's
+bounds must be checked again against the later bound of 0.153 ns. Both
 bounds are met most easily by deriving the two clocks from one source and
 routing them as a matched pair to the adjacent pins of section 3.2.
 
@@ -256,7 +263,7 @@ routing them as a matched pair to the adjacent pins of section 3.2.
 The front end launches a symbol on every rx_fclk edge, and the symbol is
 valid at the block pins from 2.0 ns before to 2.0 ns after the next edge,
 which samples it (the specification, section 4). The block needs less than
-that window. The lane report of the layout of commit 280d51f
+that window. The lane report of the layout of commit 642b496
 (``make handoff``, as ``make lane-report`` writes it) gives the worst lane
 slack against that 2.0 ns window, so the window that the block needs at its
 pins is 2.0 ns less the slack on each side.
@@ -265,17 +272,18 @@ pins is 2.0 ns less the slack on each side.
 Corner  Worst setup slack           Worst hold slack            Valid before the  Valid after the
                                                                 edge, needed      edge, needed
 ======  ==========================  ==========================  ================  ================
-ss      1.208 ns (rx_q[7], falling  1.376 ns (rx_q[3], falling  0.792 ns          0.624 ns
-        edge capture)               edge capture)
-ff      1.624 ns (rx_q[7], falling  1.755 ns (rx_q[3], falling  0.376 ns          0.245 ns
-        edge capture)               edge capture)
+ss      1.035 ns (rx_i[5], rising   1.445 ns (rx_q[2], falling  0.965 ns          0.555 ns
+        and falling edge capture)   edge capture)
+ff      1.563 ns (rx_i[5], rising   1.776 ns (rx_q[2] and       0.437 ns          0.224 ns
+        edge capture)               rx_q[7], falling edge
+                                    capture)
 ======  ==========================  ==========================  ================  ================
 
 Between the package pins and the block pins, the chip may therefore shift
-any lane against rx_fclk by at most 1.208 ns later or 1.376 ns earlier, on
+any lane against rx_fclk by at most 1.035 ns later or 1.445 ns earlier, on
 either edge, out of the 2.0 ns window that the front end guarantees. The
 data delay inside the block less the clock's insertion lies between
--0.719 and -0.248 ns at ss and between -0.278 and -0.059 ns at ff, within
+-0.631 and -0.068 ns at ss and between -0.205 and -0.054 ns at ff, within
 the -1.0 to +0.7 ns of the specification, section 17. rx_fclk is
 asynchronous to the other clocks, so its phase against them does not
 matter.
@@ -294,31 +302,31 @@ the same number of inverters.
 The block's reports count clock arrival from an ideal edge at the source,
 through the driving cell that the constraints put on every input
 (sky130_fd_sc_hd__buf_4). ``make clock-offset`` measures that cell's delay
-to the first cell on the clock net as 0.036 to 0.039 ns at ss and 0.014 to
-0.015 ns at ff for core_clk, and as 0.141 to 0.155 ns and 0.061 to
+to the first cell on the clock net as 0.035 to 0.039 ns at ss and 0.014 to
+0.015 ns at ff for core_clk, and as 0.141 to 0.156 ns and 0.061 to
 0.067 ns for cfg_clk. The difference follows the pins' load, 0.008 pF on
 core_clk and 0.043 pF on cfg_clk in the timing model. The insertion figures
 below are the late latencies of the clock report on the layout of commit
-280d51f (``make handoff``), for the earliest and the latest sink and for
+642b496 (``make handoff``), for the earliest and the latest sink and for
 the registers on each interface's port paths.
 
 =========  ======  ======================================  ===========================
 Clock      Corner  Late latency, earliest to latest sink   Port registers, mean
                                                            (earliest to latest)
 =========  ======  ======================================  ===========================
-core_clk   ss      3.113 to 3.664 ns (18,743 flops and     LLR 3.319 (3.270 to 3.407),
-                   26 SRAM clock pins)                     SNR 3.229 (3.113 to 3.394)
-core_clk   ff      1.158 to 1.399 ns                       LLR 1.262 (1.236 to 1.293),
-                                                           SNR 1.230 (1.186 to 1.291)
-cfg_clk    ss                                              AXI 3.299 (3.273 to 3.331)
-cfg_clk    ff                                              AXI 1.266 (1.256 to 1.280)
-rx_fclk    ss      2.090 to 2.109 ns (56 capture flops)
-rx_fclk    ff      0.743 to 0.768 ns
+core_clk   ss      3.388 to 3.815 ns (19,487 flops and     LLR 3.566 (3.467 to 3.674),
+                   26 SRAM clock pins)                     SNR 3.611 (3.402 to 3.709)
+core_clk   ff      1.271 to 1.442 ns                       LLR 1.357 (1.318 to 1.384),
+                                                           SNR 1.385 (1.282 to 1.427)
+cfg_clk    ss                                              AXI 3.659 (3.576 to 3.696)
+cfg_clk    ff                                              AXI 1.360 (1.323 to 1.374)
+rx_fclk    ss      1.908 to 1.986 ns (56 capture flops)
+rx_fclk    ff      0.699 to 0.712 ns
 =========  ======  ======================================  ===========================
 
-The SRAM clock pins lie between 3.154 and 3.449 ns at ss and between 1.193
-and 1.297 ns at ff. The core_clk insertion of 3.664 ns at ss is within the
-4.0 ns of the specification, section 17, and the skew of 0.551 ns within
+The SRAM clock pins lie between 3.457 and 3.704 ns at ss and between 1.292
+and 1.369 ns at ff. The core_clk insertion of 3.815 ns at ss is within the
+4.0 ns of the specification, section 17, and the skew of 0.427 ns within
 its 0.6 ns.
 
 The chip's tree sees each of the core_clk and cfg_clk pins as one sink. The
@@ -326,8 +334,8 @@ port budgets of section 5 count from the mean clock arrival at the block's
 registers, and the registers on every interface's port paths stand within
 0.25 ns of their own mean. The chip's registers that exchange data with the
 block should therefore be clocked at the port registers' latency less the
-driving cell, which is 3.28 ns (LLR), 3.19 ns (SNR) and 3.14 ns (AXI) at
-ss, and 1.25, 1.22 and 1.20 ns at ff.
+driving cell, which is 3.53 ns (LLR), 3.57 ns (SNR) and 3.50 ns (AXI) at
+ss, and 1.34, 1.37 and 1.29 ns at ff.
 
 4.5 Timing model against the block's timing
 -------------------------------------------
@@ -336,30 +344,38 @@ The chip's timer reads the Liberty models of ``make handoff``
 (build/handoff/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
 arcs (min_clock_tree_path and max_clock_tree_path) are read at the pin
 transition that the constraints' driving cell gives at the model's pin
-capacitance (core_clk 0.065 ns at ss and 0.026 ns at ff, rx_fclk 0.314 and
-0.137 ns). They compare with the block's own reports as follows.
+capacitance (core_clk 0.064 ns at ss and 0.026 ns at ff, rx_fclk 0.310 and
+0.134 ns). They compare with the block's own reports as follows.
 
 =========  ======  =====================  =====================  ===============
 Clock      Corner  Model, earliest and    Block, earliest and    Block less
                    latest (ns)            latest (ns)            model (ns)
 =========  ======  =====================  =====================  ===============
-core_clk   ss      2.928, 3.453           3.113, 3.664           +0.185, +0.211
-core_clk   ff      1.089, 1.319           1.158, 1.399           +0.069, +0.080
-rx_fclk    ss      1.765, 2.055           2.090, 2.109           +0.325, +0.054
-rx_fclk    ff      0.630, 0.747           0.743, 0.768           +0.113, +0.021
+core_clk   ss      3.191, 3.598           3.388, 3.815           +0.197, +0.217
+core_clk   ff      1.196, 1.360           1.271, 1.442           +0.075, +0.082
+rx_fclk    ss      1.595, 1.917           1.908, 1.986           +0.313, +0.069
+rx_fclk    ff      0.578, 0.693           0.699, 0.712           +0.121, +0.019
 =========  ======  =====================  =====================  ===============
 
 The model gives the nominal delay from the pin, and the block's reports add
 the driving cell and the 5% late derate of the constraints. For core_clk
-this accounts for the whole difference, since 3.453 x 1.05 + 0.039 = 3.665
-ns at ss against the 3.664 ns of the report, and 1.319 x 1.05 + 0.015 =
-1.400 ns at ff against 1.399 ns. The rx_fclk rows compare all of rx_fclk's
+this accounts for the whole difference, since 3.598 x 1.05 + 0.039 = 3.817
+ns at ss against the 3.815 ns of the report, and 1.360 x 1.05 + 0.015 =
+1.443 ns at ff against 1.442 ns. The rx_fclk rows compare all of rx_fclk's
 registers in the model with the capture flops alone in the report, so their
 figures differ by more at the earliest sink and by less at the latest.
-cfg_clk's model range is 2.923 to 3.053 ns at ss and 1.112 to 1.157 ns at
-ff. The model's minimum period of core_clk is 9.312 ns at ss, 0.303 ns
-under the period of 9.615 ns, the same margin as the worst func setup slack
-that the hand-off SDC check reads at ss.
+cfg_clk's model range is 3.246 to 3.389 ns at ss and 1.191 to 1.247 ns at
+ff.
+
+The model states a minimum period of 9.808 ns for core_clk at ss, which is
+0.193 ns above the period of 9.615 ns. On the earlier layouts this figure
+was the period less the worst func setup slack of the hand-off SDC check.
+On this layout that check reads 0.008 ns at ss, and run
+``signoff_r13_record`` reads 0.144 ns, both at u_coef_store.cr_data[23]
+behind an SRAM read port, so the model's figure follows from neither. A
+chip timer that checks the model's minimum period therefore reports
+core_clk at ss as too fast for the block, although the block's own timing
+meets the period at both corners.
 
 The port arcs of the model are compared below with the same figures from
 the flat timing of the layout, which ``make clock-offset`` gives for the
@@ -373,30 +389,26 @@ load on outputs.
 Interface  Figure               Worst pin                 ss      ss      ss      ff      ff      ff
                                                           model   block   diff.   model   block   diff.
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
-East       input setup          llr_ready                 1.158   1.459   +0.301  0.092   0.392   +0.300
-East       input hold           llr_ready                 2.081   2.130   +0.049  0.833   0.882   +0.049
-East       clock to out, max    llr_data[6] (ss),         5.028   5.291   +0.263  1.811   1.907   +0.096
-                                llr_data[18] (ff)
-East       clock to out, min    llr_data[29]              4.344   4.137   -0.207  1.563   1.488   -0.075
-North      input setup          snr_ready                 1.467   1.767   +0.300  0.216   0.517   +0.301
-North      input hold           snr_ready                 1.070   1.119   +0.049  0.512   0.562   +0.050
-North      clock to out, max    snr_data[9]               7.573   7.950   +0.377  2.570   2.701   +0.131
-North      clock to out, min    snr_data[13]              6.232   5.941   -0.291  2.223   2.116   -0.107
-AXI        input setup          s_axi_bready (ss),        0.756   1.158   +0.402  0.100   0.500   +0.400
-                                s_axi_wvalid (ff)
-AXI        input hold           s_axi_araddr[6] (ss),     2.311   2.264   -0.047  0.984   1.028   +0.044
-                                s_axi_araddr[9] (ff)
-AXI        clock to out, max    s_axi_rdata[1]            5.977   6.305   +0.328  2.124   2.242   +0.118
-AXI        clock to out, min    s_axi_rvalid              4.519   4.318   -0.201  1.654   1.578   -0.076
+East       input setup          llr_ready                 1.179   1.480   +0.301  0.075   0.376   +0.301
+East       input hold           llr_ready                 2.126   2.175   +0.049  0.903   0.952   +0.049
+East       clock to out, max    llr_data[9]               7.307   7.685   +0.378  2.536   2.669   +0.133
+East       clock to out, min    llr_data[22]              5.286   5.032   -0.254  1.926   1.833   -0.093
+North      input setup          snr_ready                 1.069   1.370   +0.301  0.124   0.424   +0.300
+North      input hold           snr_ready                 2.544   2.593   +0.049  1.050   1.099   +0.049
+North      clock to out, max    snr_valid                 5.371   5.654   +0.283  1.967   2.072   +0.105
+North      clock to out, min    snr_data[15]              4.500   4.286   -0.214  1.650   1.571   -0.079
+AXI        input setup          s_axi_bready              0.826   1.229   +0.403  0.062   0.463   +0.401
+AXI        input hold           s_axi_wdata[27]           2.489   2.536   +0.047  0.982   1.031   +0.049
+AXI        clock to out, max    s_axi_rdata[11]           6.957   7.328   +0.371  2.395   2.522   +0.127
+AXI        clock to out, min    s_axi_rvalid              5.003   4.774   -0.229  1.784   1.701   -0.083
 =========  ===================  ========================  ======  ======  ======  ======  ======  ======
 
 The setup and hold arcs differ by the clock uncertainty, which the model
 leaves out (0.3 ns of setup on core_clk, 0.4 ns on cfg_clk and 0.05 ns of
-hold). Only the hold arc of s_axi_araddr[6], a pin of 0.127 pF, asks more
-in the model than in the block at ss (by 0.047 ns), which errs on the safe
-side. The clock-to-output arcs are nominal in the model and differ by the
-5% derate, late or early, within 0.03 ns (5.028 x 1.05 = 5.279 ns against
-5.291 ns). The chip's timer comes to the block's own figures when it gives
+hold). No setup or hold arc asks more in the model than in the block. The
+clock-to-output arcs are nominal in the model and differ by the 5% derate,
+late or early, within 0.03 ns (7.307 x 1.05 = 7.672 ns against
+7.685 ns). The chip's timer comes to the block's own figures when it gives
 core_clk and cfg_clk at least the uncertainties of section 4.1 and derates
 the block's instance by 5%, as the block's constraints do. Without them the
 model is optimistic by the differences in the table. The models cover the
@@ -411,10 +423,10 @@ For the synchronous interfaces a budget counts from the mean clock arrival
 at the block's registers (section 4.4). The constraints take it from the
 sign-off command's helper (at_mean_arrival), which refers each budget to
 the register nearest that mean at every corner. On the layout of commit
-280d51f the hand-off SDC (``make handoff``) names the registers found at
-ss, gen_lane[0].u_eq_lane.gen_scale[3].u_scale.dt[15] for core_clk,
-u_axi_regs.reg_points[165] for cfg_clk and
-u_pilot_estimator.u_power.high_square[4][4] for scan_clk. An input
+642b496 the hand-off SDC (``make handoff``) names the registers found at
+ss, u_wiener_interp.u_anchor.product_high[54] for core_clk,
+u_axi_regs.reg_points[920] for cfg_clk and
+u_core_config.sh_energy[178] for scan_clk. An input
 budget of 4.3 ns gives the chip 4.3 ns from that mean to valid data at the
 block pin, and the block takes the rest of the period. An output budget of
 4.3 ns leaves the chip 4.3 ns from the block pin to its capturing register,
@@ -442,43 +454,44 @@ Resets            core_rst_n,           none        5.0 from the                
 The slack that the block kept inside these budgets is below, as the worst
 slack at an endpoint whose worst path starts at an input of the interface,
 or at an output of it. The figures are those of the timing tables of run
-``signoff_r12_record`` on the layout of commit 280d51f, as
+``signoff_r13_record`` on the layout of commit 642b496, as
 ``make interface-slack`` reads them.
 
 ================  =========  ========  ========  =======  =======
 Interface         Direction  Setup ss  Setup ff  Hold ss  Hold ff
 ================  =========  ========  ========  =======  =======
-LLR stream        in         0.615     3.688     0.772    0.220
-LLR stream        out        3.036     4.343     1.087    0.312
-SNR report        in         0.756     4.035     1.855    0.579
-SNR report        out        1.091     4.067     2.861    0.934
-AXI4-Lite         in         5.377     7.917     0.789    0.195
-AXI4-Lite         out        5.987     8.151     1.413    0.444
-Receive lanes     in         1.263     1.643     1.331    1.735
-Scan, shift mode  in         9.943     11.072    0.805    0.216
-Scan, shift mode  out        26.220    29.917    1.420    0.454
+LLR stream        in         0.304     3.585     1.013    0.262
+LLR stream        out        1.013     3.671     1.808    0.613
+SNR report        in         0.960     4.037     0.588    0.109
+SNR report        out        3.481     4.800     0.981    0.297
+AXI4-Lite         in         4.830     7.824     0.660    0.147
+AXI4-Lite         out        5.295     7.954     1.538    0.481
+Receive lanes     in         1.055     1.574     1.423    1.768
+Scan, shift mode  in         10.089    11.139    0.850    0.228
+Scan, shift mode  out        28.395    30.625    1.220    0.368
 ================  =========  ========  ========  =======  =======
 
 Hold is the margin that the chip must keep at the block's ports. Every
 input with a budget must hold its data until the block's mean clock arrival
 (the input minimum of 0.0 ns) at both corners. The block's own hold slack
-above that was as little as 0.195 ns (s_axi_araddr[6] at ff) in run
-``signoff_r12_record`` on the layout of commit 280d51f, and the hand-off
-SDC check finds no func hold path below 0.166 ns at ff on its own
-extraction (``make handoff``). None of that margin can be lent to the
-chip. From the clock pin, the block needs its inputs held 2.130 ns at ss
-and 0.882 ns at ff after the core_clk edge (llr_ready), 1.119 and 0.562 ns
-for snr_ready, and 2.264 and 1.028 ns after the cfg_clk edge for the AXI
-inputs (s_axi_araddr[6] at ss and s_axi_araddr[9] at ff,
-``make clock-offset`` on the layout of commit 280d51f). A chip register that launches into the block meets these when
-its clock to output and wire delay are at least as long as its clock comes
-early against the block's mean arrival.
+above that was as little as 0.109 ns in the func mode (snr_ready at ff)
+and 0.228 ns in shift (scan_in[7] at ff) in run ``signoff_r13_record`` on
+the layout of commit 642b496, and the hand-off SDC check finds no func
+hold path below 0.113 ns at ff on its own extraction (``make handoff``).
+None of that margin can be lent to the chip. From the clock pin, the block
+needs its inputs held 2.175 ns at ss and 0.952 ns at ff after the core_clk
+edge (llr_ready), 2.593 and 1.099 ns for snr_ready, and 2.536 and 1.031 ns
+after the cfg_clk edge for the AXI inputs (s_axi_wdata[27] at both
+corners, ``make clock-offset`` on the layout of commit 642b496). A chip
+register that launches into the block meets these when its clock to
+output and wire delay are at least as long as its clock comes early
+against the block's mean arrival.
 
 On outputs, the block held its data until its mean arrival plus at least
-0.312 ns (llr_data[29] at ff) in run ``signoff_r12_record`` on the layout
-of commit 280d51f. From the clock pin, the outputs of that layout change
-no earlier than 4.137 ns at ss and 1.488 ns at ff after the core_clk edge
-(llr_data), 5.941 and 2.116 ns for the SNR report, and 4.318 and 1.578 ns
+0.297 ns (snr_data[14] at ff) in run ``signoff_r13_record`` on the layout
+of commit 642b496. From the clock pin, the outputs of that layout change
+no earlier than 5.032 ns at ss and 1.833 ns at ff after the core_clk edge
+(llr_data), 4.286 and 1.571 ns for the SNR report, and 4.774 and 1.701 ns
 after the cfg_clk edge for the AXI outputs (``make clock-offset``). The
 budget counts none of that, so the chip's wire delay to its capturing
 register must cover that register's hold time and its skew against the
@@ -531,7 +544,7 @@ holds the resets for 20 core_clk cycles, releases rx_rst_n, cfg_rst_n and
 core_rst_n in that order 5 core_clk cycles apart, and then resets each
 domain alone. None of the 23 control outputs was unknown in any of 442
 samples, on the RTL and on the synthesized netlist. The bench's runs
-rx_reset, core_reset and cfg_reset passed in run ``signoff_r12_record``.
+rx_reset, core_reset and cfg_reset passed in run ``signoff_r13_record``.
 
 6.3 First transfer after a reset
 --------------------------------
@@ -571,34 +584,34 @@ are stopped. Capture is used on the tester but is not a signed-off mode,
 and the timing models of section 4.5 do not cover shift. Shift timing at
 the chip follows the scan budgets of section 5.
 
-The 16 chains hold all 20,529 flip-flops, as listed in the stitch report
+The 16 chains hold all 21,273 flip-flops, as listed in the stitch report
 (build/flow/reports/scan_chains.txt). Chain n runs from scan_in[n] to
 scan_out[n], and the pins of each pair stand 40.02 um apart on the south
 edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[11]),
 so scan_in[0] is taken at the falling edge of scan_clk and the other 15 at
 the rising edge. Lockup latches separate the clock domains on chains 0, 1
 and 2. ``make scan-sim`` shifted every chain at its length on the netlist
-of the layout of commit 280d51f.
+of the layout of commit 642b496.
 
 =====  ======  =======  ================  =================
 Chain  Flops   Lockups  scan_in x (um)    scan_out x (um)
 =====  ======  =======  ================  =================
-0      1,283   2        92.23             132.25
-1      1,283   1        316.25            356.27
-2      1,283   1        540.73            580.75
-3      1,283   0        764.75            804.77
-4      1,283   0        989.23            1,029.25
-5      1,283   0        1,213.25          1,253.27
-6      1,283   0        1,437.73          1,477.75
-7      1,283   0        1,661.75          1,701.77
-8      1,283   0        1,886.23          1,926.25
-9      1,283   0        2,110.25          2,150.27
-10     1,283   0        2,334.73          2,374.75
-11     1,283   0        2,558.75          2,598.77
-12     1,283   0        2,783.23          2,823.25
-13     1,283   0        3,007.25          3,047.27
-14     1,283   0        3,231.73          3,271.75
-15     1,284   0        3,455.75          3,495.77
+0      1,329   2        92.23             132.25
+1      1,330   1        316.25            356.27
+2      1,329   1        540.73            580.75
+3      1,330   0        764.75            804.77
+4      1,329   0        989.23            1,029.25
+5      1,330   0        1,213.25          1,253.27
+6      1,329   0        1,437.73          1,477.75
+7      1,330   0        1,661.75          1,701.77
+8      1,330   0        1,886.23          1,926.25
+9      1,329   0        2,110.25          2,150.27
+10     1,330   0        2,334.73          2,374.75
+11     1,329   0        2,558.75          2,598.77
+12     1,330   0        2,783.23          2,823.25
+13     1,329   0        3,007.25          3,047.27
+14     1,330   0        3,231.73          3,271.75
+15     1,330   0        3,455.75          3,495.77
 =====  ======  =======  ================  =================
 
 8. Power
@@ -612,9 +625,9 @@ The block has one supply, VDD and VSS, signed off at 1.60 V (ss), 1.80 V
 inside the block. Both supply pins are horizontal met5 straps across the
 core, and the grid below them is set in flow/pdn.tcl and flow/settings.tcl.
 
-=======  =====  ==============  ===============================  =========================================
+=======  =====  ==============  ===============================  ==========================================
 Net      Layer  Straps          Width and pitch                  Position
-=======  =====  ==============  ===============================  =========================================
+=======  =====  ==============  ===============================  ==========================================
 VDD      met5   81 (pin)        1.6 um, 27.2 um                  x 10.12 to 3,577.88 um, centres y 38.08 to
                                                                  2,214.08 um
 VSS      met5   82 (pin)        1.6 um, 27.2 um                  x 10.12 to 3,577.88 um, centres y 24.48 to
@@ -622,7 +635,7 @@ VSS      met5   82 (pin)        1.6 um, 27.2 um                  x 10.12 to 3,57
 both     met4   vertical        1.6 um, 27.14 um                 over the core, and down to the SRAMs'
                                                                  met4 supply pins through the met5 straps
 both     met1   rails           0.48 um, 5.44 um                 along the cell rows
-=======  =====  ==============  ===============================  =========================================
+=======  =====  ==============  ===============================  ==========================================
 
 8.2 Feed points
 ---------------
@@ -641,27 +654,29 @@ points, or the block's drop figure does not apply.
 -------------------------
 
 The sign-off command gives the power below for the layout of commit
-280d51f, at the typical corner (tt_025C_1v80) in the func mode (run
-``signoff_r12_record``). The activity comes from the bench's workload run
+642b496, at the typical corner (tt_025C_1v80) in the func mode (run
+``signoff_r13_record``). The activity comes from the bench's workload run
 (+test=workload) on the final netlist, without cell delays, with every one
-of the 540,214 pins annotated. Glitch power is therefore left out.
+of the 557,624 pins annotated. Glitch power is therefore left out.
 
 ================================  ==========
 Group                             Power
 ================================  ==========
-Clock trees                       52.2 mW
-Sequential cells                  71.6 mW
-Combinational cells               36.6 mW
+Clock trees                       52.6 mW
+Sequential cells                  74.4 mW
+Combinational cells               39.2 mW
 SRAM macros                       133.6 mW
-Total                             294.0 mW
+Total                             299.8 mW
 of which leakage                  0.19 mW
 ================================  ==========
 
-The clock trees draw 13.1 mW less than on release 1.0's layout (65.3 mW of
+The clock trees draw 12.7 mW less than on release 1.0's layout (65.3 mW of
 326.8 mW). The configuration's point and energy shadows run on clock gates
 of their own (specification, section 11.1), the leaves are clkinv_4 cells
 (section 17), and a branch that ends at most 0.45 ns early is slowed by a
-smaller cell rather than by a balance buffer (flow/settings.tcl). The SRAM
+smaller cell rather than by a balance buffer (flow/settings.tcl). A set of
+sinks too large for one leaf is cut into as few near-equal leaves as its
+size allows (flow/clock_trunk.tcl). The SRAM
 figure rests on the kit's typical view and on 10 mW assumed for each of the
 13 macros (the [power] section of signoff/touba_demod.limits.toml), so it
 is an estimate (section 9).
@@ -672,9 +687,9 @@ is an estimate (section 9).
 The specification, section 18, limits the static IR drop to 3% per rail
 at the workload's power. That limit covers the whole way from the chip's
 supply to the block's cells, so the chip's grid and the block share it.
-Run ``signoff_r12_record`` measured the block's own share on the layout of
-commit 280d51f, with ideal supplies at the feed points of section 8.2, at
-1.80 V and 294 mW.
+Run ``signoff_r13_record`` measured the block's own share on the layout of
+commit 642b496, with ideal supplies at the feed points of section 8.2, at
+1.80 V and 300 mW.
 
 =====  ===========  ===============  ===============
 Rail   Block drop   Limit            Left for the
@@ -682,13 +697,13 @@ Rail   Block drop   Limit            Left for the
 =====  ===========  ===============  ===============
 VDD    0.20%,       3%, 54.0 mV      2.80%, 50.4 mV
        3.6 mV
-VSS    0.22%,       3%, 54.0 mV      2.78%, 50.0 mV
-       4.0 mV
+VSS    0.23%,       3%, 54.0 mV      2.77%, 49.9 mV
+       4.1 mV
 =====  ===========  ===============  ===============
 
-The block uses at most 0.22% (VSS), so the chip's grid, bumps and package
-may drop at most 2.78% (50.0 mV) to the block's feed points on either rail
-at the block's 294.0 mW.
+The block uses at most 0.23% (VSS), so the chip's grid, bumps and package
+may drop at most 2.77% (49.9 mV) to the block's feed points on either rail
+at the block's 299.8 mW.
 
 9. Estimates
 ============
@@ -709,5 +724,5 @@ margins.
 * The activity comes from a run without cell delays, so glitch power is
   not included.
 * The allowed offset of section 4.2 takes the lesser of two extractions,
-  the layout's own and the sign-off run's, which differed by up to 0.15 ns
+  the layout's own and the sign-off run's, which differed by up to 0.25 ns
   on the worst crossing paths.

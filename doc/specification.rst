@@ -936,7 +936,9 @@ inverter beside the mux drives a trunk of clkinv_16 cells at the centroids
 of the groups at bisection depths 0, 1, 2, 4 and 6, so that every branch
 holds the same number of inverters. Below each depth-6 group, the free
 flip-flops hang on clkinv_4 leaves of at most 18 sinks within 120 um, and
-the leaves on clkinv_8 taps of at most 72 sinks within 400 um. The gated
+the leaves on clkinv_8 taps of at most 72 sinks within 400 um. A set of
+sinks larger than that is cut into as few near-equal parts as the size
+allows, so that leaves stay nearly full. The gated
 flip-flops (the equalizer lane and the configuration's point and energy
 shadows) hang in sets of at most 16 within 60 um on copies of their clock
 gate, which drives far more weakly than a leaf. A clkbuf_16 tap feeds the

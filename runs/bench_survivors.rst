@@ -150,3 +150,38 @@ fresh for the anchor poll past its age limit, and no run of the bench
 tells the two apart. This reason was read from the code and not shown by a
 run. The testbench is locked, so no run was added; the survivor stays
 listed here and in the README.
+
+6. Draw on the repaired RTL
+===========================
+
+The record run ``signoff_r13_record`` drew its mutants from the RTL of
+commit 271a7b8 and passed both bars. Three mutants survived.
+
+======  ===============================================================
+No.     Change
+======  ===============================================================
+11      rtl/core_config.sv:115, the class strobe no longer edge-detected
+        (survivor 11 of the earlier draws)
+90      rtl/pilot_estimator.sv:537, ``~hold_any[c]`` stuck at 0 in
+        store_room, so a carrier with nothing held is still refused
+        when its pointer stands 119 to 127 rows past a stale window
+        start
+102     rtl/coef_store.sv:110, host_valid never reset (survivor 100 of
+        the earlier draws, renumbered)
+======  ===============================================================
+
+Survivor 90 was answered by long_stall part E (commits a0b24f5 and
+88a7f61). Part E sends, on each carrier in turn with nothing queued, 13
+groups of 11 one-block bursts and a one-slot burst, and allows no data slot
+to drop. The check mutates one carrier index at a time, so the first form
+of part E, on carrier 1 alone, left the mutant alive in the record run. A
+copy of the mutant on each carrier, built as the check builds the bench,
+now fails with ``carrier K burst N slot 0: slot dropped`` for K = 0 to 3.
+The count in the check's own draw is seen in the next whole sign-off run.
+
+Survivor 102 changes nothing that the specification defines. While
+core_rst_n is low, h_valid is held low by the same reset, and a reset lasts
+at least three clock edges with the clock running, so host_valid clears at
+the first edge in reset. A coefficient write cut by the reset may or may
+not reach its word (specification section 12), so the one cycle in which
+the two designs differ is covered by that rule.

@@ -35,6 +35,12 @@ Commit   Change and reason
          of their own. The sign-off power report put about 10 mW of the
          workload's power in these 2,048 idle flip-flops (design review
          G1, runs/release11.rst, section 4).
+271a7b8  The pilot store holds the rows of queued windows, drop markers
+         count to 65,535, a cfg reset drops waiting group loads, and no
+         asynchronously reset flip-flop feeds a core_clk or cfg_clk
+         boundary register. Bench runs long_stall and cfg_reset and
+         the netlist check make reset-fanin failed on the RTL before
+         it (runs/rtl_repair.rst).
 =======  ==============================================================
 
 The bench passed every item after each change, with the pilot-to-LLR
