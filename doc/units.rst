@@ -24,7 +24,8 @@ gives its data in cycle t+N.
 Clocks and resets reach a unit as ``clk`` and ``rst_n``; ``rst_n`` is the
 domain's reset from ``reset_sync`` and acts asynchronously. ``srst_n``, where
 present, is the domain's reset through ``sync_2ff`` and acts synchronously,
-for boundary registers only (specification, section 3.3). Units with clock
+for boundary registers and the flip-flops that feed them (specification,
+section 3.3). Units with clock
 gates or SRAMs also take ``scan_en``.
 
 2. Wrappers
@@ -130,6 +131,8 @@ rx_restart         in   1            end every burst early
 sh_carrier_en      in   4            shadow
 sh_burst_len       in   [3:0][7:0]   shadow, 0 means 256
 ring_free          in   [3:0][12:0]  from symbol_buffer
+store_room         in   4            from pilot_estimator: ten rows free ahead
+store_clean        in   [3:0][3:0]   from pilot_estimator: last blocks written (to 8)
 slot_done_valid    in   1            pulse from wiener_interp: an admitted slot of
 slot_done_carrier  in   2            that carrier finished draining
 pil_valid          out  1            a pilot symbol (registered)
@@ -216,6 +219,11 @@ se_carrier     out  2            (after the carrier's last sb_valid)
 est_busy       out  4            a block or closes of the carrier are pending
 noise_var      out  [3:0][27:0]  V per carrier
 pilot_ptr      out  [3:0][6:0]   store pointer each carrier writes next
+hold_any       in   4            from wiener_interp: rows held for queued windows
+hold_low       in   [3:0][6:0]   first held row
+hold_span      in   [3:0][6:0]   held rows after the first
+store_room     out  4            to slot_framer
+store_clean    out  [3:0][3:0]   to slot_framer
 =============  ===  ===========  ================================================
 
 pw_valid for block m comes no later than the cycle of its cl_valid.
@@ -279,6 +287,9 @@ iss_msb            out     5
 slot_done_valid    out     1            pulse: an admitted slot's last symbol issued
 slot_done_carrier  out     2
 busy               out     4            slots or drops of the carrier held
+hold_any           out     4            pilot store rows held for queued windows
+hold_low           out     [3:0][6:0]   first held row (registered), to
+hold_span          out     [3:0][6:0]   pilot_estimator, and held rows after it
 class_busy         out     5            classes latched by held slots
 pipe_empty         out     1            every credit returned
 =================  ======  ===========  ================================================
@@ -336,8 +347,9 @@ snr_lost            out  [3:0][7:0]
 6.1 axi_regs (cfg_clk)
 ----------------------
 
-axi_regs takes clk, rst_n (AXI handshake) and srst_n (register file and
-boundary registers), the AXI ports, parameter NUM_LANES, and the core-side
+axi_regs takes clk, rst_n (AXI readies and responses) and srst_n (register
+file, boundary registers and the channel flags and state behind them), the
+AXI ports, parameter NUM_LANES, and the core-side
 boundary registers below. Its outputs to the core are all boundary
 registers.
 
@@ -375,8 +387,9 @@ st_pilot_ptr    in   [3:0][6:0]
 6.2 core_config (core_clk)
 --------------------------
 
-core_config takes clk, rst_n, srst_n, the axi_regs outputs above and returns
-the core boundary registers. It edge-detects the write strobes, holds the
+core_config takes clk, rst_n, srst_n, cfg_rst_n (synchronized inside to stop
+group loads and new window accesses during a cfg reset), the axi_regs
+outputs above and returns the core boundary registers. It edge-detects the write strobes, holds the
 shadows and their pending flags, computes the point energies after a global
 load, checks class busy for coefficient writes, and runs the window accesses
 on the stores' host ports.
