@@ -15,7 +15,7 @@ of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
 registers and ordering rules are in the interface document, and its
 function in the specification. The layout figures below come from the ECO
 layout of commit 642b496 (build/flow/7_eco.def, run ``r13_split``), the
-candidate for release 1.1, whose core_clk tree is built by design
+layout of release 1.1, whose core_clk tree is built by design
 (specification, section 17), through ``make eco``, ``make handoff`` and
 ``make clock-offset``. The layout is built from the flow files of commit
 642b496 with the RTL of commit 271a7b8. The figures of sign-off timing,
@@ -23,9 +23,10 @@ power, static drop and wire length come from the sign-off command's
 recorded run ``signoff_r13_record`` on the same layout. The table gives the
 make target or run behind each kind of figure.
 
-The candidate is not released, and release 1.0 stays the release until a
-release run of the candidate passes. The candidate keeps the outline, the
-pins and the port budgets of release 1.0 (layout of commit 727d0e3, run
+Release 1.1 (commit 63a9d79) was signed off on this layout by its release
+run ``signoff_r13_release``, which gave the same figures. Release 1.1 keeps
+the outline, the pins and the port budgets of release 1.0 (layout of commit
+727d0e3, run
 ``signoff_release2``). Release 1.0's figures are quoted below only where
 they differ in a way that the chip must plan for.
 

@@ -177,7 +177,8 @@ to drop. The check mutates one carrier index at a time, so the first form
 of part E, on carrier 1 alone, left the mutant alive in the record run. A
 copy of the mutant on each carrier, built as the check builds the bench,
 now fails with ``carrier K burst N slot 0: slot dropped`` for K = 0 to 3.
-The count in the check's own draw is seen in the next whole sign-off run.
+In the release run ``signoff_r13_release`` the check's own draw caught it:
+29 of 30 and 19 of 20, with 11 and 102 left.
 
 Survivor 102 changes nothing that the specification defines. While
 core_rst_n is low, h_valid is held low by the same reset, and a reset lasts

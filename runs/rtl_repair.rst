@@ -183,3 +183,28 @@ The worst setup path runs from a coefficient macro's read port into
 u_coef_store.cr_data[23], and the worst hold path from snr_ready at ff. The
 mutants that survived are listed in runs/bench_survivors.rst, section 6.
 The record (runs/signoff.csv) now holds this layout's figures.
+
+4.2 Release run
+---------------
+
+Run ``signoff_r13_release`` was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 63a9d79, which holds
+the record, into an empty build folder, with HOME set to an empty folder and
+nothing else running, from 01:09 to 01:55 (45 min 40 s). It rebuilt the
+same layout (7_eco.def sha256 78fc8cfda73a4303), passed 13 of 13 own steps,
+and ended as below, with every figure equal to the record's.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, coverage, structure, equiv, antenna,
+         crossings, placement, grid, parasitics, electrical, slack,
+         corners, power, macros, clocks, sdc, constrained, exceptions,
+         gatesim, ir, rtl, mutants, routing, lvs, drc
+   PASS  goals        6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS touba_demod: 30 passed
+
+Its mutant check, with long_stall part E on every carrier, caught 29 of 30
+and 19 of 20. Survivor 90 of the record run is caught, and 11 and 102
+remain (runs/bench_survivors.rst, section 6). Release 1.1 is commit
+63a9d79.
