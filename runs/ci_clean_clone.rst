@@ -139,3 +139,24 @@ release 1.1 candidate with its renewed record) passed all six steps in
 ci-equiv. Its 7_eco.def equals that of run ``signoff_r12_record`` (sha256
 55b3abc74a8aeee3). Run ``ci_clean_clone_6``.
 
+
+8. Clean clone of commit 8255402
+================================
+
+``.ci/run`` with an empty HOME from a clean clone of commit 8255402 (release
+1.1 with its README) passed all seven steps in 10 min 26 s, the reset
+fan-in check among them.
+
+.. code-block:: text
+
+   === ci-bench: PASS (173 s)
+   === ci-flow: PASS (296 s)
+   === reset-fanin: PASS (0 s)
+   === check-floorplan: PASS (10 s)
+   === ci-early: PASS (94 s)
+   === route-check: PASS (4 s)
+   === ci-equiv: PASS (47 s)
+   7 passed, 0 failed
+
+Its 7_eco.def equals that of runs ``signoff_r13_record`` and
+``signoff_r13_release`` (sha256 78fc8cfda73a4303). Run ``ci_clean_clone_7``.

@@ -69,3 +69,4 @@ r13_repair,eco,1,0.126,0.000,0.121,,0,4801181,118363
 r13_split,eco,1,0.008,0.000,0.107,,0,4804580,118363
 signoff_r13_record,signoff,1,0.144,,0.101,,0,4804580,118363
 signoff_r13_release,signoff,1,0.144,,0.101,,0,4804580,118363
+ci_clean_clone_7,eco,1,0.008,0.000,0.107,,0,4804580,118363
