@@ -514,7 +514,8 @@ slot takes the count as the number of drop markers to emit before it, and
 clears it. When the queue is empty, pending drops are emitted at once. The
 count and the number of markers owed to each queued slot are 16 bits, like
 SLOT_DROPS. They saturate at 65,535 dropped slots between two admitted ones,
-which takes a stall of at least 0.16 s at 52 Msym/s.
+which takes a stall of at least 5.2 ms at 50 Msym/s, when every dropped slot
+is a burst of one pilot block.
 
 8.2 Window
 ----------
