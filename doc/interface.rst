@@ -163,10 +163,14 @@ Coefficient word W = 128 c + 8 a + m holds taps 2m (bits 15:0) and 2m + 1
 (bits 31:16) of class c, anchor a. Pilot word P = 128 c + m holds the newest
 estimate that carrier c wrote at store pointer m: Ei in bits 15:0 and Eq in
 bits 31:16. Each carrier writes its pilot block estimates in arrival order,
-from pointer 0 after a core reset, wrapping after 127, across bursts. A
-block whose row a queued window still holds is not written, so the word
-keeps the older estimate (specification, section 7.4). PILOT_PTR gives the
-pointer that each carrier writes next. Window accesses take a few core_clk
+from pointer 0 after a core reset, wrapping after 127, across bursts. At a
+burst end the pointer returns to the row after the last block that an
+admitted slot of the burst needs, or to the burst's first row if it
+admitted no slot, so a burst that admitted no slot leaves its words to be
+overwritten by the next burst. A block whose row a queued window still
+holds is not written, so the word keeps the older estimate (specification,
+section 7.4). PILOT_PTR gives the pointer at which each carrier writes its
+next block. Window accesses take a few core_clk
 cycles, and end with SLVERR while the core domain is in reset, and for a
 coefficient write to a busy class (specification, section 11.2).
 

@@ -470,7 +470,18 @@ and 1/V is close to inv x 2^-(13 + msb).
 
 The estimates of a carrier are written to the pilot store in arrival order,
 at the carrier's 7-bit write pointer, which a core reset clears and every
-pilot block advances by one, across bursts.
+pilot block advances by one, so that the blocks of a burst lie in
+consecutive rows. At a burst end of L blocks the rows that no admitted slot
+needs are taken back. The window of slot n ends at block min(n + 8, L - 1).
+If none of slots max(0, L - 8) to L - 1, which close at the end, was
+admitted, the next burst's first block is written at the row after the last
+block of the burst's newest admitted window, and if the burst admitted no
+slot at all, at the burst's own first row. Otherwise it follows the burst's
+last block. A burst uses rows only for blocks that its admitted slots need:
+at most one more than it admitted, and none if it admitted no slot, as with
+a burst of one pilot block. With each burst-end close the estimator names
+the row where the carrier's next burst begins, so that the interpolator
+reads that burst's blocks 0 to 7 from it while it waits for the burst.
 
 A queued slot whose window is not yet in the interpolator's window registers
 reads it from the pilot store later (8.2), however long the drain waits. The
@@ -481,12 +492,26 @@ estimates of its close whatever follows. A block that is not written is
 lost, and no admitted slot may need it. A slot n is therefore admitted (6.3)
 only when the last min(n, 7) + 1 blocks that the carrier completed were all
 written, and when at least 10 rows from the write pointer on lie outside the
-held rows, so that its own block and the 8 after it are written. The count
-of written blocks is taken with one to spare, because the slot's own block
-may not be written yet when its first data symbol arrives. Without
-backpressure the held rows span at most 25 blocks, so a slot is refused
-only when the oldest held window begins more than 118 blocks before the
-write pointer, or while one of the carrier's last 8 blocks is a lost one.
+held rows, that is, when the pointer lies at most 118 rows after the first
+held row, so that its own block and the 8 after it are written. The count of
+written blocks is taken with one to spare, because the slot's own block may
+not be written yet when its first data symbol arrives.
+
+While llr_ready stays low no longer than 6.4 allows, the pilot store refuses
+no slot, however many pilot blocks arrive. A window is held only until its
+slot reaches the interpolator's window registers, before the slot leaves
+the drain, and until then at most 9 later slots of the carrier are admitted
+(6.4). From the held window's first row, the pointer then passes at most 8
+rows of that window up to its own block, a row for each later admitted slot,
+one more row for each burst with an admitted slot (at most 10) and the first
+row of a burst in progress that has admitted none yet: 28 rows at most,
+fewer than 118, and every one of them written.
+
+After a longer stall the cap of 10 refuses the carrier's slots. Bursts that
+end in that time give back their rows, but a burst that goes on through the
+stall uses a row for each of its blocks. Once such a burst has run 118 rows
+past the first held row, its slots are refused by the pilot store too, until
+8 written blocks follow the release of the held rows after the stall.
 
 When the block index m within the burst is 8 or more,
 the window of slot m - 8 closes with that estimate. At a burst end with L complete pilot blocks, the

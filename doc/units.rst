@@ -195,13 +195,15 @@ drop_map       in   [3:0][15:0]  from slot_framer
 sh_class       in   [3:0][2:0]   class shadow, latched at each close
 pw_valid       out  1            pilot store write (registered)
 pw_carrier     out  2
-pw_block       out  7            the carrier's store pointer
+pw_block       out  7            the block's store pointer
 pw_data        out  32           {Eq, Ei}
 cl_valid       out  1            window close (registered), at most one a cycle
 cl_carrier     out  2
 cl_slot        out  8            n
 cl_last        out  8            last usable block index
 cl_last_ptr    out  7            store pointer of block cl_last
+cl_next_ptr    out  7            at a burst's last close, the store pointer of
+                                 the carrier's next burst's first block
 cl_est         out  32           {Eq, Ei} of block cl_last
 cl_dropped     out  1            slot n was dropped
 cl_class       out  3
@@ -218,7 +220,7 @@ se_valid       out  1            burst end with at least one block
 se_carrier     out  2            (after the carrier's last sb_valid)
 est_busy       out  4            a block or closes of the carrier are pending
 noise_var      out  [3:0][27:0]  V per carrier
-pilot_ptr      out  [3:0][6:0]   store pointer each carrier writes next
+pilot_ptr      out  [3:0][6:0]   store pointer of each carrier's next block
 hold_any       in   4            from wiener_interp: rows held for queued windows
 hold_low       in   [3:0][6:0]   first held row
 hold_span      in   [3:0][6:0]   held rows after the first

@@ -33,6 +33,7 @@ module pilot_estimator (
   output logic [7:0]       cl_slot,
   output logic [7:0]       cl_last,
   output logic [6:0]       cl_last_ptr,
+  output logic [6:0]       cl_next_ptr,
   output logic [31:0]      cl_est,
   output logic             cl_dropped,
   output logic [2:0]       cl_class,
@@ -328,6 +329,13 @@ module pilot_estimator (
   // is the cycle after bend_valid. The next burst's blocks are not marked.
   logic [3:0][31:0] last_est;
   logic [3:0][6:0]  store_ptr;
+  logic [3:0][6:0]  next_row;
+  logic [6:0]       block_row;
+  logic [3:0][6:0]  store_next;
+  logic [3:0][6:0]  keep_next;
+  logic [3:0][6:0]  rec_base;
+  logic [3:0][6:0]  rec_tail_base;
+  logic             end_admitted;
   logic [3:0][6:0]  rec_ptr;
 
   always_ff @(posedge clk) begin
@@ -475,15 +483,26 @@ module pilot_estimator (
         rec_drop[c][0] <= rec_tail_drop[c];
       end
 
+      // The row where the burst after the record's begins, which the
+      // interpolator polls once the record's last close is out
+      if (start && rec_free[c]) begin
+        rec_base[c] <= end_admitted ? store_next[c] : keep_next[c];
+      end else if (end_pick[c] && last_close && rec_tails[c] != 2'd0) begin
+        rec_base[c] <= rec_tail_base[c];
+      end
+      if (start && !rec_free[c]) begin
+        rec_tail_base[c] <= end_admitted ? store_next[c] : keep_next[c];
+      end
+
       // A cut burst's only block is written, or leaves the block sums now
       if (start && !rec_free[c]) begin
-        rec_tail_ptr[c]  <= (r1_valid && r1_carrier == 2'(c)) ? store_ptr[c] : store_ptr[c] - 7'd1;
+        rec_tail_ptr[c]  <= (r1_valid && r1_carrier == 2'(c)) ? block_row : store_ptr[c] - 7'd1;
         rec_tail_drop[c] <= drop_map[c][0];
       end
 
       if (r1_valid && (mark[1] || hit[1]) && r1_carrier == 2'(c)) begin
         rec_est[c] <= estimate;
-        rec_ptr[c] <= store_ptr[c];
+        rec_ptr[c] <= block_row;
       end else if (start && rec_free[c]) begin
         rec_est[c] <= last_est[c];
         rec_ptr[c] <= store_ptr[c] - 7'd1;
@@ -506,16 +525,74 @@ module pilot_estimator (
   // ==========================================================================
 
   // Each carrier writes its blocks in arrival order across bursts, so the
-  // words of an ended burst outlive every window that still needs them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_ptr <= '0;
-    end else if (r1_valid) begin
-      store_ptr[r1_carrier] <= store_ptr[r1_carrier] + 7'd1;
+  // words of an ended burst outlive every window that still needs them.
+  // Rows that no admitted slot needs are taken back at the burst end: keep
+  // is the row after the last block of the newest admitted window, or the
+  // burst's first row while it has none, and a burst that ends without an
+  // admitted slot among its closes at the end sends the next burst's first
+  // block to keep rather than to the pointer.
+  logic [3:0][6:0] keep;
+  logic [3:0]      reuse;
+  logic [15:0]     end_slots;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      next_row[c] = reuse[c] ? keep[c] : store_ptr[c];
     end
   end
 
-  assign pilot_ptr = store_ptr;
+  // Only a burst's first block takes next_row: reuse is set at bend_valid,
+  // when the ended burst's last block is at t+1 at the latest
+  assign block_row = (r1_block == 8'd0) ? next_row[r1_carrier] : store_ptr[r1_carrier];
+
+  // Slots max(0, L - 8) to L - 1 close at the end of a burst of L blocks.
+  // Drop flag i belongs to one of them when its distance back from slot
+  // L - 1, (L - 1 - i) mod 16, is below min(L, 8).
+  logic [15:0][3:0] end_back;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      end_back[i]  = 4'(bend_blocks[3:0] - 4'd1 - 4'(i));
+      end_slots[i] = ~end_back[i][3] & ({5'd0, end_back[i]} < bend_blocks);
+    end
+  end
+
+  assign end_admitted = |(end_slots & ~drop_map[bend_carrier]);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      store_next[c] = store_ptr[c];
+      keep_next[c]  = keep[c];
+      if (r1_valid && r1_carrier == 2'(c)) begin
+        store_next[c] = block_row + 7'd1;
+        if (r1_block == 8'd0) begin
+          keep_next[c] = block_row;
+        end else if (normal_close && !normal_dropped) begin
+          keep_next[c] = block_row + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_ptr <= '0;
+      keep      <= '0;
+      reuse     <= '0;
+    end else begin
+      store_ptr <= store_next;
+      keep      <= keep_next;
+      for (int c = 0; c < 4; c++) begin
+        if (bend_live && bend_carrier == 2'(c)) begin
+          reuse[c] <= ~end_admitted;
+        end else if (r1_valid && r1_carrier == 2'(c) && r1_block == 8'd0) begin
+          reuse[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign pilot_ptr = next_row;
 
   // ==========================================================================
   // Rows held for queued windows
@@ -532,13 +609,16 @@ module pilot_estimator (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      hold_offset[c] = store_ptr[c] - hold_low[c];
+      hold_offset[c] = next_row[c] - hold_low[c];
       row_held[c]    = hold_any[c] & (hold_offset[c] <= hold_span[c]);
       store_room[c]  = ~hold_any[c] | (~row_held[c] & (hold_offset[c] <= 7'd118));
     end
   end
 
-  assign write_held = row_held[r1_carrier];
+  logic [6:0] write_offset;
+
+  assign write_offset = block_row - hold_low[r1_carrier];
+  assign write_held   = hold_any[r1_carrier] & (write_offset <= hold_span[r1_carrier]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,7 +652,7 @@ module pilot_estimator (
 
   always_ff @(posedge clk) begin
     pw_carrier <= r1_carrier;
-    pw_block   <= store_ptr[r1_carrier];
+    pw_block   <= block_row;
     pw_data    <= estimate;
   end
 
@@ -581,7 +661,8 @@ module pilot_estimator (
       cl_carrier  <= r1_carrier;
       cl_slot     <= r1_block - 8'd8;
       cl_last     <= r1_block;
-      cl_last_ptr <= store_ptr[r1_carrier];
+      cl_last_ptr <= block_row;
+      cl_next_ptr <= block_row + 7'd1;
       cl_est      <= estimate;
       cl_dropped  <= normal_dropped;
       cl_class    <= sh_class[r1_carrier];
@@ -590,6 +671,7 @@ module pilot_estimator (
       cl_slot     <= rec_next[end_carrier];
       cl_last     <= rec_last[end_carrier];
       cl_last_ptr <= rec_ptr[end_carrier];
+      cl_next_ptr <= rec_base[end_carrier];
       cl_est      <= rec_est[end_carrier];
       cl_dropped  <= end_dropped;
       cl_class    <= sh_class[end_carrier];

@@ -432,6 +432,7 @@ module touba_demod #(
   logic [7:0]        cl_slot;
   logic [7:0]        cl_last;
   logic [6:0]        cl_last_ptr;
+  logic [6:0]        cl_next_ptr;
   logic [31:0]       cl_est;
   logic              cl_dropped;
   logic [2:0]        cl_class;
@@ -475,6 +476,7 @@ module touba_demod #(
     .cl_slot      (cl_slot),
     .cl_last      (cl_last),
     .cl_last_ptr  (cl_last_ptr),
+    .cl_next_ptr  (cl_next_ptr),
     .cl_est       (cl_est),
     .cl_dropped   (cl_dropped),
     .cl_class     (cl_class),
@@ -567,6 +569,7 @@ module touba_demod #(
     .cl_slot           (cl_slot),
     .cl_last           (cl_last),
     .cl_last_ptr       (cl_last_ptr),
+    .cl_next_ptr       (cl_next_ptr),
     .cl_est            (cl_est),
     .cl_dropped        (cl_dropped),
     .cl_class          (cl_class),

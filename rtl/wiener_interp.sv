@@ -13,6 +13,7 @@ module wiener_interp #(
   input  logic [7:0]            cl_slot,
   input  logic [7:0]            cl_last,
   input  logic [6:0]            cl_last_ptr,
+  input  logic [6:0]            cl_next_ptr,
   input  logic [31:0]           cl_est,
   input  logic                  cl_dropped,
   input  logic [2:0]            cl_class,
@@ -195,8 +196,8 @@ module wiener_interp #(
       complete[c]    = anchor_held[c] & (anchor_next[c] == 5'd16) & ~window_busy[c];
 
       // Between bursts an idle window polls blocks 0 to 7 of the next
-      // burst, which start at the pointer after the last close. A close of
-      // the carrier ends the polling at once.
+      // burst, from the row that the last close names (cl_next_ptr). A
+      // close of the carrier ends the polling at once.
       poll_enable[c] = burst_done[c] & ~anchor_held[c] & ~window_busy[c] & ~own_close[c];
     end
   end
@@ -355,7 +356,7 @@ module wiener_interp #(
       for (int c = 0; c < 4; c++) begin
         if (own_close[c]) begin
           burst_done[c] <= (cl_slot == cl_last);
-          next_ptr[c]   <= cl_last_ptr + 7'd1;
+          next_ptr[c]   <= cl_next_ptr;
         end
 
         if (complete[c]) begin
