@@ -521,6 +521,7 @@ module touba_demod_tb;
   // Sampling times of each carrier's pilot blocks in store order, from the
   // last core reset
   real block_clock [4][$];
+  int  block_keys [4][$];
   int  block_order [int];
 
   // The word holding a symbol is written on the next rising edge, and the
@@ -544,6 +545,7 @@ module touba_demod_tb;
       pending_blocks.push_back(key);
       block_order[key] = block_clock[carrier].size();
       block_clock[carrier].push_back($realtime);
+      block_keys[carrier].push_back(key);
     end
     if (entry.burst_id >= 0 && entry.index % SLOT_SYMBOLS == PILOTS)
       data_first[entry.burst_id * 512 + entry.index / SLOT_SYMBOLS] = $realtime;
@@ -627,6 +629,7 @@ module touba_demod_tb;
   bit           snr_watch = 0;
   int           snr_order [$];
   int           burst_drops [int];
+  bit           slot_admitted [int];
 
   // Slots of each carrier as they left the port, for the admission check
   typedef struct {
@@ -679,30 +682,61 @@ module touba_demod_tb;
     return 1;
   endfunction
 
-  // Each carrier writes its estimates at a store pointer that a core reset
-  // clears and every complete pilot block advances, across bursts.
+  // Pilot store rows
+  //
+  // A slot counts as admitted once the sink has taken its 124 words, as
+  // dropped once it has taken its marker, and by the model's expectation
+  // before either. Optional bursts carry no data, so they give back their
+  // rows like any burst that admits no slot.
+  int block_row [int];
+
+  function automatic bit admitted(int id, int slot);
+    int key;
+    key = id * 512 + slot;
+    if (slot_admitted.exists(key))
+      return slot_admitted[key];
+    return !burst_optional[id] && bursts[id].slot_kind[slot] == SLOT_DATA;
+  endfunction
+
+  // Places every block of the carrier since the core reset on an unwrapped
+  // row and returns the row written next. A burst of L blocks keeps its rows
+  // up to the last block of its newest admitted window, which ends at block
+  // min(n + 8, L - 1) for slot n, and keeps none if it admitted no slot.
+  function automatic int place_rows(int carrier);
+    int next;
+    next = 0;
+    foreach (bursts[id]) begin
+      int newest;
+      int length;
+      if (bursts[id].carrier != carrier || burst_epoch[id] < core_resets)
+        continue;
+      length = bursts[id].blocks;
+      newest = -1;
+      for (int m = 0; m < length; m++) begin
+        block_row[id * 512 + m] = next + m;
+        if (admitted(id, m))
+          newest = m;
+      end
+      if (newest >= 0)
+        next += (newest + 8 < length - 1) ? newest + 9 : length;
+    end
+    return next;
+  endfunction
+
   function automatic int store_pointer(int carrier);
-    int pointer;
-    pointer = optional_seen[carrier];
-    foreach (bursts[id])
-      if (bursts[id].carrier == carrier && burst_epoch[id] >= core_resets && !burst_optional[id])
-        pointer += bursts[id].blocks;
-    return pointer % 128;
+    return place_rows(carrier) % 128;
   endfunction
 
   // Newest estimate written at a store pointer
   function automatic logic [31:0] store_word(int carrier, int pointer);
     logic [31:0] word;
-    int          count;
-    word  = 'x;
-    count = 0;
+    word = 'x;
+    void'(place_rows(carrier));
     foreach (bursts[id])
       if (bursts[id].carrier == carrier && burst_epoch[id] >= core_resets)
-        for (int m = 0; m < bursts[id].blocks; m++) begin
-          if (count % 128 == pointer)
+        for (int m = 0; m < bursts[id].blocks; m++)
+          if (block_row[id * 512 + m] % 128 == pointer)
             word = {16'(bursts[id].est_q[m]), 16'(bursts[id].est_i[m])};
-          count++;
-        end
     return word;
   endfunction
 
@@ -725,6 +759,7 @@ module touba_demod_tb;
       optional_lost[c] = 0;
       snr_skipped[c]   = 0;
       block_clock[c].delete();
+      block_keys[c].delete();
     end
   endfunction
 
@@ -783,7 +818,8 @@ module touba_demod_tb;
   //
   // The port shows neither end of the held rows. The admitted slots that
   // have not sent their last word by `moment`, and whose windows closed by
-  // block `newest`, span every row the store can hold then.
+  // block `newest`, span every row the store can hold then. Blocks are
+  // counted in sampling order and rows come from place_rows.
   function automatic bit held_rows(int carrier, real moment, int newest, output int first,
                                    output int last);
     bit any;
@@ -805,18 +841,20 @@ module touba_demod_tb;
         continue;
       if (!block_order.exists(start) || !block_order.exists(close) || block_order[close] > newest)
         continue;
-      if (!any || block_order[start] < first)
-        first = block_order[start];
-      if (!any || block_order[close] > last)
-        last = block_order[close];
+      if (!block_row.exists(start) || !block_row.exists(close))
+        continue;
+      if (!any || block_row[start] < first)
+        first = block_row[start];
+      if (!any || block_row[close] > last)
+        last = block_row[close];
       any = 1;
     end
     return any;
   endfunction
 
   // Row held after the pointer wrapped
-  function automatic bit row_held(int block, int first, int last);
-    return block - first >= 128 && (block - first) % 128 <= last - first;
+  function automatic bit row_held(int row, int first, int last);
+    return row - first >= 128 && (row - first) % 128 <= last - first;
   endfunction
 
   // A window closes with its last block, so only rows before a block can
@@ -826,9 +864,11 @@ module touba_demod_tb;
     int last;
     if (block < 0 || block >= block_clock[carrier].size())
       return 0;
+    if (!block_row.exists(block_keys[carrier][block]))
+      return 0;
     if (!held_rows(carrier, block_clock[carrier][block], block - 1, first, last))
       return 0;
-    return row_held(block, first, last);
+    return row_held(block_row[block_keys[carrier][block]], first, last);
   endfunction
 
   // The pointer stands at the slot's own block or the next one when its
@@ -843,9 +883,12 @@ module touba_demod_tb;
     if (!data_first.exists(key) || !block_order.exists(key))
       return 0;
     own = block_order[key];
+    void'(place_rows(carrier));
+    if (!block_row.exists(key))
+      return 0;
 
     if (held_rows(carrier, data_first[key], own, first, last))
-      for (int row = own; row <= own + 10; row++)
+      for (int row = block_row[key]; row <= block_row[key] + 10; row++)
         if (row > last && row_held(row, first, last))
           return 1;
 
@@ -916,6 +959,7 @@ module touba_demod_tb;
         if (marker) begin
           markers_seen[carrier]++;
           optional_seen[carrier]++;
+          slot_admitted[head.burst_id * 512 + head.slot] = 0;
           return;
         end
         optional_lost[carrier]++;
@@ -929,6 +973,7 @@ module touba_demod_tb;
                          carrier, head.burst_id, head.slot, data));
         else
           markers_seen[carrier]++;
+        slot_admitted[head.burst_id * 512 + head.slot] = 0;
         return;
       end
 
@@ -944,6 +989,7 @@ module touba_demod_tb;
                          carrier, head.burst_id, head.slot));
         markers_seen[carrier]++;
         burst_drops[head.burst_id]++;
+        slot_admitted[head.burst_id * 512 + head.slot] = 0;
         word_index[carrier] = 0;
         record_outcome(carrier, head, 1);
         void'(llr_expect[carrier].pop_front());
@@ -967,6 +1013,7 @@ module touba_demod_tb;
         end
         word_index[carrier]++;
         if (word_index[carrier] == DATA_SYMBOLS) begin
+          slot_admitted[head.burst_id * 512 + head.slot] = 1;
           word_index[carrier] = 0;
           record_outcome(carrier, head, 0);
           void'(llr_expect[carrier].pop_front());
