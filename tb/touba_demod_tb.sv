@@ -702,12 +702,15 @@ module touba_demod_tb;
   // row and returns the row written next. A burst of L blocks keeps its rows
   // up to the last block of its newest admitted window, which ends at block
   // min(n + 8, L - 1) for slot n, and keeps none if it admitted no slot.
-  function automatic int place_rows(int carrier);
+  // Bursts after `last_id` are left out.
+  function automatic int place_rows(int carrier, int last_id = -1);
     int next;
     next = 0;
     foreach (bursts[id]) begin
       int newest;
       int length;
+      if (last_id >= 0 && id > last_id)
+        break;
       if (bursts[id].carrier != carrier || burst_epoch[id] < core_resets)
         continue;
       length = bursts[id].blocks;
@@ -723,8 +726,8 @@ module touba_demod_tb;
     return next;
   endfunction
 
-  function automatic int store_pointer(int carrier);
-    return place_rows(carrier) % 128;
+  function automatic int store_pointer(int carrier, int last_id = -1);
+    return place_rows(carrier, last_id) % 128;
   endfunction
 
   // Newest estimate written at a store pointer
@@ -1484,6 +1487,16 @@ module touba_demod_tb;
     wait_core(300);
   endtask
 
+  // PILOT_PTR once bursts 0 to `last_id` are out
+  task automatic check_store_pointers(int last_id = -1);
+    logic [31:0] value;
+    read_value(PILOT_PTR, value);
+    for (int c = 0; c < 4; c++)
+      if (value[8*c +: 7] !== 7'(store_pointer(c, last_id)))
+        fail($sformatf("PILOT_PTR carrier %0d: %0d, next row of the store %0d",
+                       c, value[8*c +: 7], store_pointer(c, last_id)));
+  endtask
+
   // Counters, noise variance and status against what the sinks saw
   task automatic final_checks();
     logic [31:0] value;
@@ -1527,11 +1540,7 @@ module touba_demod_tb;
         read_expect(NOISE_VAR0 + 14'(4 * c), 32'(bursts[last].final_variance));
     end
 
-    read_value(PILOT_PTR, value);
-    for (int c = 0; c < 4; c++)
-      if (value[8*c +: 7] != 7'(store_pointer(c)))
-        fail($sformatf("PILOT_PTR carrier %0d: %0d, pilot blocks since the core reset %0d",
-                       c, value[8*c +: 7], store_pointer(c)));
+    check_store_pointers();
 
     read_value(STATUS, value);
     if (value[3:0] != 4'h0)
@@ -2020,6 +2029,8 @@ module touba_demod_tb;
   int part_last [$];
   int load_bursts [$];
   int lone_slots [$];
+  int gap_first [$];
+  int gap_count [$];
   int load_write_at = 0;
   int table_write_at = 0;
 
@@ -2072,12 +2083,18 @@ module touba_demod_tb;
   // Part E runs on carriers 0, 1, 2 and 3 in turn, each alone, with
   // llr_ready high and no drop allowed. Each carrier's 13 groups are 11
   // one-block bursts, idle edges for the drain and a one-slot burst, so
-  // every one-slot burst finds nothing of its carrier queued. A group moves
-  // the carrier's store pointer by 12 rows, so from the eleventh group on,
-  // each one-slot burst begins 120 rows past the block of the one-slot
-  // burst ten admissions earlier, the depth of the slot queue.
+  // every one-slot burst finds nothing of its carrier queued. The one-block
+  // bursts give back their rows, so a group moves the carrier's store
+  // pointer by one row.
+  //
+  // Part F runs carrier 2 alone with BURST_LEN 16 and llr_ready high. Each
+  // case is a 16-slot burst, n one-block bursts and another 16-slot burst,
+  // back to back at the peak, so that the second burst starts while the
+  // last eight slots of the first still drain.
+  localparam int GAP_BURSTS [6] = '{108, 111, 122, 126, 131, 20};
+
   task automatic build_long_stall();
-    set_config(4'b0010, 4'b0010, '{2, 2, 2, 3}, '{0, 0, 0, 0}, 5'b01100);
+    set_config(4'b0010, 4'b0010, '{2, 2, 2, 3}, '{0, 0, 16, 0}, 5'b01100);
     for (int w = 384; w < 512; w++) begin
       coef_words[w] = '0;
       model_cfg.set_coefficient(w, '0);
@@ -2114,12 +2131,24 @@ module touba_demod_tb;
       open_part(carrier, 0, 0);
       for (int group = 0; group < 13; group++) begin
         for (int b = 0; b < 11; b++)
-          stream_burst(add_burst(carrier, 0, PILOTS));
+          stream_burst(add_burst(carrier, cfg_burst_len[carrier], PILOTS));
         stream_gap(carrier, 160);
-        lone_slots.push_back(add_burst(carrier, 0, SLOT_SYMBOLS));
+        lone_slots.push_back(add_burst(carrier, cfg_burst_len[carrier], SLOT_SYMBOLS));
         stream_burst(lone_slots[lone_slots.size() - 1]);
       end
       interleave_peak(carrier);
+      close_part();
+    end
+
+    foreach (GAP_BURSTS[k]) begin
+      open_part(2, 0, 0);
+      gap_first.push_back(add_burst(2, 16));
+      gap_count.push_back(GAP_BURSTS[k]);
+      stream_burst(gap_first[k]);
+      for (int b = 0; b < GAP_BURSTS[k]; b++)
+        stream_burst(add_burst(2, 16, PILOTS));
+      stream_burst(add_burst(2, 16));
+      interleave_peak(2);
       close_part();
     end
 
@@ -2645,6 +2674,7 @@ module touba_demod_tb;
         wait_caught_up();
         check_drop_markers(part_carrier[p - 1]);
         wait_bursts_out(0, part_last[p - 1]);
+        check_store_pointers(part_last[p - 1]);
         if (part_carrier[p] != part_carrier[p - 1])
           enable_only(part_carrier[p]);
         drops_allowed = part_drops[p];
@@ -2756,7 +2786,38 @@ module touba_demod_tb;
     end
     check_admission_cap();
     check_lone_slots();
+    check_gap_cases();
   endtask
+
+  // Both 16-slot bursts of a part F case come out whole, and each
+  // one-block burst between them as one marker
+  function automatic void check_gap_cases();
+    foreach (gap_first[k]) begin
+      int last;
+      int lost;
+      int markers;
+      last    = gap_first[k] + gap_count[k] + 1;
+      lost    = 0;
+      markers = 0;
+      for (int id = gap_first[k]; id <= last; id++)
+        for (int n = 0; n < bursts[id].blocks; n++) begin
+          bit gap;
+          gap = id != gap_first[k] && id != last;
+          if (!slot_admitted.exists(id * 512 + n))
+            lost++;
+          else if (slot_admitted[id * 512 + n] == gap)
+            lost++;
+          else if (gap)
+            markers++;
+        end
+      if (lost != 0 || markers != gap_count[k])
+        fail($sformatf("case of %0d one-block bursts: %0d markers, %0d slots lost or dropped",
+                       gap_count[k], markers, lost));
+      else
+        note($sformatf("case of %0d one-block bursts: 32 slots admitted, %0d markers",
+                       gap_count[k], markers));
+    end
+  endfunction
 
   // Each one-slot burst of part E must find every earlier slot of its
   // carrier out of the port when its first data symbol is sampled.
@@ -2801,7 +2862,7 @@ module touba_demod_tb;
     case (test_name)
       "backpressure": watchdog_us = 900.0;
       "cfg_reset":    watchdog_us = 700.0;
-      "long_stall":   watchdog_us = 2700.0;
+      "long_stall":   watchdog_us = 3800.0;
       default:        watchdog_us = 500.0;
     endcase
     release_ns   = 163.0;
