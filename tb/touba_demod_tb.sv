@@ -695,7 +695,7 @@ module touba_demod_tb;
     key = id * 512 + slot;
     if (slot_admitted.exists(key))
       return slot_admitted[key];
-    return !burst_optional[id] && bursts[id].slot_kind[slot] == SLOT_DATA;
+    return burst_optional[id] == 0 && bursts[id].slot_kind[slot] == SLOT_DATA;
   endfunction
 
   // Places every block of the carrier since the core reset on an unwrapped
