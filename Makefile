@@ -432,7 +432,7 @@ include integration.mk
 
 .PHONY: signoff signoff-layout signoff-full
 
-SIGNOFF_STEPS := signoff-layout reset-fanin clock-report lane-report gray-report sram-slew-probe reset-sim scan-sim \
+SIGNOFF_STEPS := signoff-layout reset-fanin clock-report lane-report gray-report clock-offset sram-slew-probe reset-sim scan-sim \
                  equiv check-floorplan route-check handoff signoff-full
 
 # Every step runs after a failure too. The reports and the netlist are held to

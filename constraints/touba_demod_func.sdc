@@ -16,6 +16,14 @@ set_clock_uncertainty -setup 0.3  [get_clocks {core_clk rx_fclk}]
 set_clock_uncertainty -setup 0.4  [get_clocks cfg_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {core_clk cfg_clk rx_fclk}]
 
+# The chip may deliver cfg_clk's edge up to 0.25 ns after or 0.15 ns before
+# core_clk's at the pins, so paths between the two carry that offset on top
+# of the capturing clock's own uncertainty.
+set_clock_uncertainty -setup 0.55 -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -setup 0.55 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold  0.30 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold  0.20 -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
+
 # ==============================================================================
 # Mode
 # ==============================================================================

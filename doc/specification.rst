@@ -135,7 +135,11 @@ scan_clk   40.0 ns    scan shift only                  every flip-flop in shift
 =========  =========  ===============================  =============================
 
 Setup uncertainty is 0.3 ns on core_clk, rx_fclk and scan_clk and 0.4 ns on
-cfg_clk. Hold uncertainty is 0.05 ns.
+cfg_clk. Hold uncertainty is 0.05 ns. The chip may deliver the cfg_clk edge
+up to 0.25 ns after or 0.15 ns before the core_clk edge at the pins, so the
+paths between the two clocks carry that offset in addition: 0.55 ns of setup
+uncertainty in both directions, and 0.30 ns of hold uncertainty from
+core_clk to cfg_clk and 0.20 ns from cfg_clk to core_clk.
 
 3.2 Modes
 ---------

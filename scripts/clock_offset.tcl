@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] layout_timing.tcl]
 
 set failures {}
 
+# The constraints reserve the chip's allowed offset on the crossing paths.
+# Without it, the slack of a crossing is the offset that the layout allows.
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+    unset_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup -hold
+}
+
 # ==============================================================================
 # Worst crossing path
 # ==============================================================================
@@ -78,11 +84,16 @@ foreach note $sram_paths {
     report_line "  estimate: $note, whose view is typical only"
 }
 
-if {$late < 0} {
-    lappend failures [format "cfg_clk may not come later than core_clk: %.3f ns" $late]
+# Offsets that the chip may use (integration notes, section 4.2)
+set late_budget  0.25
+set early_budget 0.15
+if {$late < $late_budget} {
+    lappend failures [format "cfg_clk may come at most %.3f ns later than core_clk, %.2f ns needed" \
+        $late $late_budget]
 }
-if {$early < 0} {
-    lappend failures [format "cfg_clk may not come earlier than core_clk: %.3f ns" $early]
+if {$early < $early_budget} {
+    lappend failures [format "cfg_clk may come at most %.3f ns earlier than core_clk, %.2f ns needed" \
+        $early $early_budget]
 }
 report_line ""
 
