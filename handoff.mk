@@ -9,7 +9,8 @@ HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_VIEWS    := $(notdir $(VIEW_FILES)) $(DESIGN_TOP)_pg.v
 HANDOFF_REPORTS  := clock_report lane_report gray_report
 HANDOFF_MODES    := func shift
-HANDOFF_CHECKS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),sdc_$(mode)_$(corner))) gds
+HANDOFF_CHECKS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),sdc_$(mode)_$(corner))) gds \
+                    $(foreach corner,$(REPORT_CORNERS),model_$(corner))
 
 # The hand-off takes the ECO's layout as it stands and never starts a stage.
 # A fresh checkout leaves the GDS script newer than the ECO's GDS, which
@@ -66,6 +67,12 @@ handoff: handoff-views handoff-reports
 	@$(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v \
 	    --top $(DESIGN_TOP) $(addprefix --macro ,$(SRAM_NAMES)) > $(HANDOFF_DIR)/checks/gds.txt 2>&1; \
 	grep -E '^(macro|FAIL|PASS)' $(HANDOFF_DIR)/checks/gds.txt | sed 's/^/gds: /'
+
+	@for corner in $(REPORT_CORNERS); do \
+	  $(PYTHON_EXE) scripts/check_handoff_model.py --lib $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	      --sdc $(SDC_FUNC) > $(HANDOFF_DIR)/checks/model_$$corner.txt 2>&1; \
+	  grep -E '^(core_clk|FAIL|PASS)' $(HANDOFF_DIR)/checks/model_$$corner.txt | sed "s/^/model_$$corner: /"; \
+	done
 
 	$(PYTHON_EXE) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --exclude work \
 	    --layout $(FLOW_DIR)/$(VIEW_STAGE).odb --pending $(PENDING_LIST) \

@@ -61,6 +61,30 @@ if {$view eq "layout"} {
     set ::clock_tree_built 1
     read_sdc [flow_input MODEL_SDC]
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design_top}_$view -cell_name $design_top \
-        [file join $folder ${design_top}_$view.lib]
+    set model [file join $folder ${design_top}_$view.lib]
+    write_timing_model -library_name ${design_top}_$view -cell_name $design_top $model
+
+    # The model writer leaves the clock reconvergence pessimism of the 5%
+    # derates in each clock's minimum period, up to 0.2 ns on the shared
+    # core_clk trunk, which the block's own timing removes. Each clock's
+    # minimum_period is replaced by the period less the worst slack of its
+    # register paths in this session.
+    set channel [open $model r]
+    set text [read $channel]
+    close $channel
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set period [format %.5f [expr {[sta::find_clk_min_period $clock 0] * 1e9}]]
+        set pattern [string cat {(related_pin : "} $name {";\s*timing_type : minimum_period;} \
+            {\s*rise_constraint\(scalar\) \{\s*values\(")[0-9.e+-]+("\);\s*\}} \
+            {\s*fall_constraint\(scalar\) \{\s*values\(")[0-9.e+-]+(")}]
+        set count [regsub -all $pattern $text "\\1$period\\2$period\\3" text]
+        if {$count != 1} {
+            error "views: $count minimum_period arcs of $name in the model, one expected"
+        }
+        puts "views: $name minimum_period $period ns"
+    }
+    set channel [open $model w]
+    puts -nonewline $channel $text
+    close $channel
 }
