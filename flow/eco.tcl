@@ -243,7 +243,7 @@ while 1 {
     set leaves     [slow_clock_leaves]
     puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations, %d router violations, %d cells to swap, %d ports unbuffered, %d slow clock leaves" \
         $round $setup $hold $electrical $markers $swaps [llength $ports] [llength $leaves]]
-    if {($setup >= 0 && $hold >= $eco_hold_floor && !$electrical && !$markers && !$swaps && ![llength $ports] && ![llength $leaves]) || $round == $eco_rounds} {
+    if {($setup >= $eco_setup_floor && $hold >= $eco_hold_floor && !$electrical && !$markers && !$swaps && ![llength $ports] && ![llength $leaves]) || $round == $eco_rounds} {
         if {!$clock_balance} break
         set clock_balance 0
         set balance_round [expr {$round + 1}]
@@ -280,7 +280,7 @@ while 1 {
         lassign [repair_clock_slews] upsized split
         puts "eco: round $round, $upsized clock drivers upsized, $split clock nets split"
     }
-    if {$setup < 0} {
+    if {$setup < $eco_setup_floor} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {$hold < $eco_hold_floor} {

@@ -242,7 +242,11 @@ set filler_cells {
 
 set eco_rounds           3
 set eco_max_transition   0.84
-set eco_setup_margin     0.05
+# The hand-off timing model states each clock's minimum period from the
+# view session's own extraction, which read up to 0.02 ns below this flow's
+# slack, so setup is closed to a floor above zero
+set eco_setup_margin     0.08
+set eco_setup_floor      0.04
 # Sign-off read hold 0.033 ns below this flow's figure (0.051 against
 # 0.084 ns, shift at ff), so hold under eco_hold_floor is repaired too
 set eco_hold_margin      0.12
