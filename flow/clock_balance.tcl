@@ -240,3 +240,195 @@ proc balance_clock_tree {max_skew max_slew {spread 0.1} {max_changes 60}} {
         $changes [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]]
     return $changes
 }
+
+# ==============================================================================
+# Port registers
+# ==============================================================================
+
+# Clock pins of the registers behind an interface's inputs and ahead of its
+# outputs, among the tree's sinks
+proc balance_port_sinks {inputs outputs sinks} {
+    set names {}
+    foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+        set inst [get_property $pin instance]
+        foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
+            set name [get_full_name $clock_pin]
+            if {[dict exists $sinks $name]} {
+                dict set names $name 1
+            }
+        }
+    }
+    foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[get_property $pin is_register_clock] && [dict exists $sinks $name]} {
+            dict set names $name 1
+        }
+    }
+    return [dict keys $names]
+}
+
+# Largest distance of a set's arrivals from their mean
+proc balance_spread {names now} {
+    set arrivals [lmap name $names {dict get $now $name}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread 0.0
+    foreach arrival $arrivals {
+        set spread [expr {max($spread, abs($arrival - $mean))}]
+    }
+    return [list $spread $mean]
+}
+
+# Clock buffers that may delay a single early port register, smallest first
+set balance_port_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
+# An early port register whose tree cells can take no smaller size, such as
+# a leaf of the smallest inverter, gets a clock buffer of its own ahead of
+# its clock pin. The size that brings the interface's spread lowest is kept
+# if the spread falls and the tree's latest arrival and skew don't rise.
+proc balance_port_delay {outlier names sinks now interface spread tree_high tree_low} {
+    global balance_port_delay_cells
+    set block  [ord::get_db_block]
+    set pin    [dict get $sinks $outlier]
+    set inst   [$block findInst [get_full_name [get_property $pin instance]]]
+    set iterm  [$inst findITerm [get_property $pin lib_pin_name]]
+    set source [$iterm getNet]
+    set best ""
+    set best_spread $spread
+    foreach cell $balance_port_delay_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -buffer_name port_clock_delay -net_name port_clock_delayed]
+        set buffer [$block findInst [get_full_name $buffer]]
+        set trial $now
+        dict set trial $outlier [balance_pin_arrival $pin]
+        set new_spread [lindex [balance_spread $names $trial] 0]
+        set new_low  [tcl::mathfunc::min {*}[dict values $trial]]
+        set new_high [tcl::mathfunc::max {*}[dict values $trial]]
+        set delayed_net [$iterm getNet]
+        if {$new_spread < $best_spread - 0.002 && $new_high <= $tree_high + 0.001 &&
+                $new_high - $new_low <= $tree_high - $tree_low + 0.001} {
+            set best $cell
+            set best_spread $new_spread
+        }
+        $iterm disconnect
+        $iterm connect $source
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed_net
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    insert_buffer -buffer_cell $best -load_pins [list $pin] \
+        -buffer_name port_clock_delay -net_name port_clock_delayed
+    return [format "%s: %s ahead of its clock pin for %s, spread %.3f -> %.3f ns" \
+        $outlier $best $interface $spread $best_spread]
+}
+
+# The registers of each interface's port paths must stay within 0.25 ns of
+# their mean arrival (clock report), which the search above does not aim
+# at, since an outlying port register is rarely the tree's earliest or
+# latest sink. The outlier's path is tried from the sink side, a smaller
+# size for an early register and a larger one for a late one. A change is
+# kept where the interface's spread falls while the tree's latest arrival
+# and its skew don't rise, and the slew at the loads of the cell and of its
+# driver doesn't rise over max_slew. Returns the number of changes kept.
+proc balance_port_registers {interfaces target max_slew {max_changes 20}} {
+    global cts_buffers balance_gate_sizes
+    set sinks    [balance_sinks]
+    set branches [balance_branches $sinks]
+    set sets {}
+    foreach {name inputs outputs} $interfaces {
+        set names [balance_port_sinks $inputs $outputs $sinks]
+        if {[llength $names]} {
+            dict set sets $name $names
+        }
+    }
+
+    set changes 0
+    set tried {}
+    while {$changes < $max_changes} {
+        set now {}
+        dict for {name pin} $sinks {
+            dict set now $name [balance_pin_arrival $pin]
+        }
+        set tree_low  [tcl::mathfunc::min {*}[dict values $now]]
+        set tree_high [tcl::mathfunc::max {*}[dict values $now]]
+
+        # Interface furthest over the target, and its outlier
+        set worst ""
+        set worst_spread $target
+        dict for {name names} $sets {
+            lassign [balance_spread $names $now] spread mean
+            puts [format "port balance: %s, %d registers, mean %.3f, spread %.3f ns" \
+                $name [llength $names] $mean $spread]
+            if {$spread > $worst_spread} {
+                set worst $name
+                set worst_spread $spread
+                set worst_mean $mean
+            }
+        }
+        if {$worst eq ""} break
+        set names [dict get $sets $worst]
+        set outlier [lindex $names 0]
+        foreach name $names {
+            if {abs([dict get $now $name] - $worst_mean) > abs([dict get $now $outlier] - $worst_mean)} {
+                set outlier $name
+            }
+        }
+        set direction [expr {[dict get $now $outlier] < $worst_mean ? "slower" : "faster"}]
+
+        set kept ""
+        foreach node [balance_path $outlier] {
+            set node_name [$node getName]
+            if {[dict exists $tried $node_name] || [$node isDoNotTouch]} continue
+            set master_name [[$node getMaster] getName]
+            set sizes $cts_buffers
+            if {[set index [lsearch -exact $sizes $master_name]] < 0} {
+                set sizes $balance_gate_sizes
+                set index [lsearch -exact $sizes $master_name]
+            }
+            set step [expr {$direction eq "slower" ? -1 : 1}]
+            if {$index < 0 || $index + $step < 0 || $index + $step >= [llength $sizes]} continue
+            set change [lindex $sizes [expr {$index + $step}]]
+
+            set parent [balance_driver $node [expr {[$node findITerm A] ne "NULL" ? "A" : "CLK"}]]
+            set judged [expr {$parent ne "" && [dict exists $branches [$parent getName]] ?
+                [dict get $branches [$parent getName]] : [dict get $branches $node_name]}]
+            set node_slew   [balance_output_slew $node]
+            set parent_slew [expr {$parent ne "" ? [balance_output_slew $parent] : 0.0}]
+            $node swapMaster [[ord::get_db] findMaster $change]
+
+            set trial $now
+            foreach name $judged {
+                dict set trial $name [balance_pin_arrival [dict get $sinks $name]]
+            }
+            set new_low  [tcl::mathfunc::min {*}[dict values $trial]]
+            set new_high [tcl::mathfunc::max {*}[dict values $trial]]
+            set new_spread [lindex [balance_spread $names $trial] 0]
+            set better [expr {$new_spread < $worst_spread - 0.002 && $new_high <= $tree_high + 0.001 &&
+                              $new_high - $new_low <= $tree_high - $tree_low + 0.001}]
+            if {$better && [balance_output_slew $node] > max($max_slew, $node_slew)} {
+                set better 0
+            }
+            if {$better && $parent ne "" && [balance_output_slew $parent] > max($max_slew, $parent_slew)} {
+                set better 0
+            }
+            if {$better} {
+                set kept [format "%s (%s): %s for %s, spread %.3f -> %.3f ns, tree %.3f to %.3f ns" \
+                    $node_name $master_name $change $worst $worst_spread $new_spread $new_low $new_high]
+                break
+            }
+            $node swapMaster [[ord::get_db] findMaster $master_name]
+            dict set tried $node_name 1
+        }
+        if {$kept eq "" && $direction eq "slower"} {
+            set kept [balance_port_delay $outlier $names $sinks $now $worst $worst_spread $tree_high $tree_low]
+        }
+        if {$kept eq ""} {
+            puts [format "port balance: %s spread %.3f ns, no change kept at %s" $worst $worst_spread $outlier]
+            break
+        }
+        incr changes
+        puts "port balance: $kept"
+    }
+    return $changes
+}

@@ -30,11 +30,18 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # room under the 0.6 ns of the clock report. A resized cell may not raise
 # the slew at its loads or at its input over clock_balance_slew: a net
 # routed again after the search read 0.44 ns where the search had seen
-# 0.35 ns, and the slew repair's twin then undid the balance.
+# 0.35 ns, and the slew repair's twin then undid the balance. The same
+# round then brings the registers of the east and north port paths within
+# clock_port_spread of their mean, under the clock report's 0.25 ns.
 set clock_balance [expr {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne "" && $::env(CLOCK_BALANCE)}]
 set clock_balance_skew   0.45
 set clock_balance_rounds 3
 set clock_balance_slew   0.30
+set clock_port_spread    0.20
+set clock_port_interfaces {
+    east {llr_ready} {llr_data* llr_tag* llr_valid}
+    snr  {snr_ready} {snr_data* snr_tag* snr_valid}
+}
 set balance_round        -1
 if {$clock_balance} {
     source [file join [file dirname [info script]] clock_balance.tcl]
@@ -275,6 +282,7 @@ while 1 {
     }
     if {$round == $balance_round} {
         balance_clock_tree $clock_balance_skew $clock_balance_slew
+        balance_port_registers $clock_port_interfaces $clock_port_spread $clock_balance_slew
     } elseif {$electrical} {
         with_case_lifted {repair_limits}
         lassign [repair_clock_slews] upsized split
