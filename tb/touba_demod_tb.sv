@@ -2091,7 +2091,18 @@ module touba_demod_tb;
   // case is a 16-slot burst, n one-block bursts and another 16-slot burst,
   // back to back at the peak, so that the second burst starts while the
   // last eight slots of the first still drain.
+  //
+  // Part G sends carrier 1 alone, a 200-slot burst under llr_ready low for
+  // 108 slot times, and the slots after the stall are held to the cap.
   localparam int GAP_BURSTS [6] = '{108, 111, 122, 126, 131, 20};
+
+  // Part G ends its stall while the pointer is about 108 rows past the
+  // burst's first row, so that the ten held slots have drained before it
+  // passes 118 rows and no block is lost. A store that judged room from
+  // the rows of a window already released would refuse the slots near
+  // rows 119 to 127 after the output has caught up.
+  localparam int RELEASE_STALL = 108;
+  int release_burst = -1;
 
   task automatic build_long_stall();
     set_config(4'b0010, 4'b0010, '{2, 2, 2, 3}, '{0, 0, 16, 0}, 5'b01100);
@@ -2151,6 +2162,12 @@ module touba_demod_tb;
       interleave_peak(2);
       close_part();
     end
+
+    open_part(1, 1);
+    release_burst = add_burst(1, 0, 200 * SLOT_SYMBOLS);
+    stream_burst(release_burst);
+    interleave_peak(1);
+    close_part(stall_from[stall_from.size() - 1] + RELEASE_STALL * slot_edges());
 
     drop_window = 1;
   endtask
@@ -2787,7 +2804,30 @@ module touba_demod_tb;
     check_admission_cap();
     check_lone_slots();
     check_gap_cases();
+    check_release_burst();
   endtask
+
+  // The stall of part G must reach the cap, or the slots after it prove
+  // nothing
+  function automatic void check_release_burst();
+    int dropped;
+    int last;
+    dropped = 0;
+    last    = -1;
+    if (release_burst < 0) begin
+      fail("part G was not built");
+      return;
+    end
+    for (int n = 0; n < bursts[release_burst].blocks; n++)
+      if (slot_admitted.exists(release_burst * 512 + n) && !slot_admitted[release_burst * 512 + n]) begin
+        dropped++;
+        last = n;
+      end
+    if (dropped == 0)
+      fail($sformatf("carrier 1 burst %0d: the stall of part G dropped no slot", release_burst));
+    else
+      note($sformatf("part G: %0d slots dropped, the last of them slot %0d", dropped, last));
+  endfunction
 
   // Both 16-slot bursts of a part F case come out whole, and each
   // one-block burst between them as one marker
@@ -2862,7 +2902,7 @@ module touba_demod_tb;
     case (test_name)
       "backpressure": watchdog_us = 900.0;
       "cfg_reset":    watchdog_us = 700.0;
-      "long_stall":   watchdog_us = 3800.0;
+      "long_stall":   watchdog_us = 4600.0;
       default:        watchdog_us = 500.0;
     endcase
     release_ns   = 163.0;
