@@ -459,6 +459,12 @@ module touba_demod_tb;
   // the port idle so that a burst left open stays open.
   bit quiet_holds = 0;
 
+  // From the fall of rx_rst_n to the resume edge of the rx_reset run the
+  // hold sends carrier 1, with a start on every rising edge before the
+  // discard bound. A start taken from the capture registers would open a
+  // burst that the carrier 1 symbols up to the resume fill with blocks.
+  bit reset_fill = 0;
+
   function automatic rx_entry_t hold_filler();
     if (quiet_holds)
       return idle_entry();
@@ -481,11 +487,16 @@ module touba_demod_tb;
         if (rx_edge_time + 2.0 * RX_HALF > resume_time + 0.01)
           fail("receive driver passed its resume edge");
         rx_holding = 0;
+        reset_fill = 0;
         entry      = schedule[rx_position];
         rx_position++;
         return entry;
       end
       entry = hold_filler();
+      if (reset_fill) begin
+        entry       = junk_entry(1);
+        entry.start = rising && (rx_rst_n == 0 || rx_edge_time + RX_HALF < early_bound - 0.01);
+      end
       if (early_bound > 0.0 && !rising && rx_edge_time + RX_HALF < early_bound - 0.01 &&
           rx_edge_time + 3.0 * RX_HALF > early_bound - 0.01) begin
         entry       = junk_entry(1);
@@ -2474,7 +2485,8 @@ module touba_demod_tb;
   task automatic run_rx_reset();
     start_traffic();
     wait_hold();
-    rx_rst_n = 0;
+    rx_rst_n   = 0;
+    reset_fill = 1;
     repeat (4)
       @(posedge rx_fclk);
     #(4.7);
