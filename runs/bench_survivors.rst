@@ -186,3 +186,66 @@ at least three clock edges with the clock running, so host_valid clears at
 the first edge in reset. A coefficient write cut by the reset may or may
 not reach its word (specification section 12), so the one cycle in which
 the two designs differ is covered by that rule.
+
+7. Draw on the release 1.2 RTL
+==============================
+
+The check's draw on the RTL of commit 2d6cfe7 (``make ci-bench`` at commit
+a537a0a) passed both bars with 28 of 30 and 17 of 20. Five mutants
+survived.
+
+======  ===============================================================
+No.     Change
+======  ===============================================================
+11      rtl/core_config.sv:115, the class strobe no longer edge-detected
+        (section 6)
+26      rtl/rx_capture.sv:23, the rising-edge capture register never
+        reset
+90      rtl/pilot_estimator.sv:614, ``~hold_any[c]`` stuck at 0 in
+        store_room (survivor 90 of section 6, at its new line)
+94      rtl/pilot_estimator.sv:490, the record's next-burst row taken
+        from the cut burst's as soon as one follows, rather than once
+        the record's last close is out
+103     rtl/coef_store.sv:110, host_valid never reset (survivor 102 of
+        section 6, renumbered)
+======  ===============================================================
+
+Survivor 90 came back because one-block bursts now give their rows back,
+so part E no longer moves the pointer 12 rows a group. It is answered by
+long_stall part G (commit e10bfeb): a 200-slot burst under llr_ready low
+for 108 slot times. The ten held slots drain before the pointer passes 118
+rows, and no block is lost, so after the stall only the cap may refuse a
+slot. The mutant then judges room from the rows of slot 0's window, which
+was already released, and fails with ``carrier 1 burst 1761 slot 119:
+dropped with 9 admitted slots outstanding`` (slots 119 to 126 refused).
+The check builds the bench with two-state logic. In the four-state
+simulator the mutant already failed the earlier bench at 55.7 us, because
+it reads held rows from queue entries not yet written, so the stall length
+was chosen on a two-state build: the mutant passes at stalls of 96 and 100
+slot times and fails at 104, 108 and 112.
+
+Survivor 94 changes nothing that the specification defines. A burst end
+can come while the closes of the one before are still out only when the
+burst is cut right after its first pilot block, since a one-slot burst
+lasts longer than the closes take. The cut burst's slot is in progress and
+dropped (specification 6.3), so the burst admits no slot and the burst
+after it begins at the cut burst's own row (specification 7.4), which is
+the row that the record already named. The two rows are therefore always
+equal. A scratch probe compared them in every cycle in which the mutant
+loads the record's row: equal 271 times and different none over the 12
+runs, and none over a scratch case in which all four carriers took one to
+three cut bursts while their burst-end closes were out.
+
+Survivor 26 changes nothing that the specification defines. The capture
+registers and the FIFO's write side share the receive reset. After its
+release, the write side's live flag needs four rx_fclk edges and the
+core's live flag its own synchronizer before any word is written, and by
+then the rising-edge register has been loaded from the pins on every edge.
+Every written word therefore holds only symbols sampled after the release,
+as specification section 5.3 requires. The rx_reset run now sends carrier 1
+symbols, with a start on every rising edge, from the fall of rx_rst_n to
+the resume edge (commit b83b438), so a start taken in or just after reset
+would open a burst. This is stimulus rather than a check that the old bench
+lacked: no fault was found that only it catches.
+
+Survivors 11 and 103 are those of section 6.
