@@ -113,6 +113,9 @@ reset-fanin       section 1
 clock-report      clock trees at ss and ff
 lane-report       receive lane offsets at ss and ff
 gray-report       Gray-pointer delay and skew at ss and ff
+clock-offset      the cfg_clk offset against core_clk that the layout allows
+                  at ss and ff, at least 0.25 ns later and 0.15 ns earlier,
+                  and the port timing at the pins
 sram-slew-probe   the SRAM address and mask pins' 0.5 ns slew limit, and a
                   slow edge on one of them
 reset-sim         reset simulation of the RTL and the synthesized netlist
@@ -120,7 +123,8 @@ scan-sim          scan shift through every chain of the layout netlist
 equiv             equivalence of the layout netlist with the RTL
 check-floorplan   the placed DEF against the floorplan
 route-check       section 2
-handoff           the hand-off set in build/handoff, with its manifest
+handoff           the hand-off set in build/handoff, with its manifest and the
+                  check of each timing model's minimum periods
 signoff-full      the sign-off command in full, into build/signoff_full, with
                   SIGNOFF_FLAGS (--release for the release bars, or --record
                   to renew runs/signoff.csv, never both)
