@@ -80,40 +80,40 @@ the spare slot of section 6.4.
 
 The plan sized the block at about 88,000 cells with two lanes (plan column
 of runs/place_first_rtl.rst). The planned size is now the synthesized count
-of the current RTL (commit 34a1a24), the candidate for release 1.1, at
-``NUM_LANES`` = 1, 120,911 cells, which is the netlist of its layout
+of the current RTL (commit 2d6cfe7), the RTL of release 1.2, at
+``NUM_LANES`` = 1, 120,196 cells, which is the netlist of its layout
 (``make synth``, build/synth/unit_cells.txt). Release 1.0's RTL gave
-120,870. The total
-counts the standard cells and the 13 SRAM macros, and it includes the
-registers that synthesis keeps by name for the sign-off comparison with the
-RTL. The counts by unit are given below beside the plan.
+120,870. The total counts the standard cells and the 13 SRAM macros, and it
+includes the registers that synthesis keeps by name for the sign-off
+comparison with the RTL. The counts by unit are given below beside the
+plan.
 
 =================================  ==================  ===========  ========
 Unit                               Plan                Synthesized  Flops
 =================================  ==================  ===========  ========
 rx_capture                         1,000               56           56
-rx_fifo                            1,000               1,661        590
-slot_framer                        1,000               1,401        302
-pilot_estimator                    6,000               10,858       2,241
-wiener_interp                      12,000              33,497       6,477
-symbol_buffer (8 macros)           2,500               2,134        559
-eq_lane                            27,000 each         51,152       4,476
-llr_output                         1,500               3,525        1,073
-snr_reporter                       3,000               2,696        529
-axi_regs                           5,000               4,719        1,235
-core_config                        (in axi_regs)       6,866        2,525
-pilot and coef stores (5 macros)   none                958          456
-top, resets and clock muxes        500                 1,388        10
-Total                              88,000 (2 lanes)    120,911      20,529
+rx_fifo                            1,000               1,591        590
+slot_framer                        1,000               1,518        302
+pilot_estimator                    6,000               11,075       2,352
+wiener_interp                      12,000              35,067       6,949
+symbol_buffer (8 macros)           2,500               2,066        559
+eq_lane                            27,000 each         49,466       4,476
+llr_output                         1,500               3,356        1,073
+snr_reporter                       3,000               2,609        529
+axi_regs                           5,000               4,240        1,235
+core_config                        (in axi_regs)       6,808        2,781
+pilot and coef stores (5 macros)   none                937          456
+top, resets and clock muxes        500                 1,407        10
+Total                              88,000 (2 lanes)    120,196      21,368
 =================================  ==================  ===========  ========
 
-The plan was short in three places. The interpolator holds 6,477 flops for
-its anchor ring, window and queue and came to 2.8 times its share. One
-lane, with its metric cross products and minimum search, is 89% over the
+The plan was short in three places. The interpolator holds 6,949 flops for
+its anchor ring, window and queue and came to 2.9 times its share. One
+lane, with its metric cross products and minimum search, is 83% over the
 27,000 planned for each lane, so two lanes no longer fit the budget. The
 core configuration (the core-clock shadows of the host settings, the point
 energies and the host's window accesses), which the plan counted inside the
-5,000 of the register slave, takes 6,866 cells of its own.
+5,000 of the register slave, takes 6,808 cells of its own.
 
 3. Clocks, modes and resets
 ===========================
@@ -1045,11 +1045,11 @@ the clock trees, at the typical corner with the SRAMs' power taken from
 their typical view and the assumed 10 mW each (133.6 mW in all). The table
 gives the measured figures.
 
-=====================  ==============================  ==========================================
-Figure                 Release 1.0 (signoff_release2)  Release 1.1 candidate (signoff_r12_record)
-=====================  ==============================  ==========================================
-Power                  326.8 mW                        294.0 mW
-Clock trees            65.3 mW                         52.2 mW
-Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.22%
-=====================  ==============================  ==========================================
+=====================  ==============================  ==============================
+Figure                 Release 1.0 (signoff_release2)  Release 1.2 (signoff_r14_record)
+=====================  ==============================  ==============================
+Power                  326.8 mW                        301.4 mW
+Clock trees            65.3 mW                         52.9 mW
+Static drop VDD, VSS   0.20%, 0.23%                    0.20%, 0.23%
+=====================  ==============================  ==============================
 

@@ -100,8 +100,8 @@ core_clk, ff model          4.471               3.721
 ==============
 
 Run ``r14_store`` is ``make eco THREADS=8`` on the RTL of commit 2d6cfe7
-with the constraints and flow of commit a537a0a. Synthesis gave 120,134
-cells (21,368 registers) and a worst slack of -2.880 ns at ss with ideal
+with the constraints and flow of commit a537a0a. Synthesis gave 120,196
+cells (21,368 registers) and a worst slack of -2.716 ns at ss with ideal
 clocks. The whole flow took 4 minutes. Its ECO ended with setup +0.178 ns
 and hold +0.120 ns. The clock report failed at ss on the east port
 registers:

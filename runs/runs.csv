@@ -70,6 +70,6 @@ r13_split,eco,1,0.008,0.000,0.107,,0,4804580,118363
 signoff_r13_record,signoff,1,0.144,,0.101,,0,4804580,118363
 signoff_r13_release,signoff,1,0.144,,0.101,,0,4804580,118363
 ci_clean_clone_7,eco,1,0.008,0.000,0.107,,0,4804580,118363
-r14_store,eco,1,0.178,0.000,0.120,,0,4816068,120134
-r14_ports,eco,1,0.178,0.000,0.120,,0,4816072,120134
-signoff_r14_record,signoff,1,0.278,,0.109,,0,4816072,120134
+r14_store,eco,1,0.178,0.000,0.120,,0,4816068,120196
+r14_ports,eco,1,0.178,0.000,0.120,,0,4816072,120196
+signoff_r14_record,signoff,1,0.278,,0.109,,0,4816072,120196
