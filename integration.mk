@@ -7,7 +7,7 @@
 INTEGRATION_DIR := $(BUILD)/integration
 
 # Commit of the sources that built the layout, which the pin table names
-LAYOUT_COMMIT   ?= 642b496
+LAYOUT_COMMIT   ?= 54ec6f7
 
 # ==============================================================================
 # Clock offset
