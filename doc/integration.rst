@@ -131,10 +131,9 @@ is a rectangle at the edge, 2.0 um deep into the block, 0.28 um wide on
 met2 and 0.30 um wide on met3. Positions are pin centres along the edge.
 The per-pin table, with every pin's side, layer, centre and size, is
 doc/pins.csv, which ``make pin-table`` writes from the layout's DEF. The
-table of the layout of commit 642b496 gives every pin the same side,
-layer, centre and size as the tables of the earlier layouts of commits
-f95b68c and 280d51f and release 1.0's table (commit 727d0e3), and the die
-and rows are the same.
+table of the layout of commit 54ec6f7 gives every pin the same side, layer,
+centre and size as the tables of release 1.1 (commit 642b496) and release
+1.0 (commit 727d0e3), and the die and rows are the same.
 
 ======  =====  ===  ===  =====  ========================  ================================
 Side    Pins   In   Out  Layer  Span along the edge (um)  Groups
