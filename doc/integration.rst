@@ -303,39 +303,41 @@ The block's reports count clock arrival from an ideal edge at the source,
 through the driving cell that the constraints put on every input
 (sky130_fd_sc_hd__buf_4). ``make clock-offset`` measures that cell's delay
 to the first cell on the clock net as 0.035 to 0.039 ns at ss and 0.014 to
-0.015 ns at ff for core_clk, and as 0.141 to 0.156 ns and 0.061 to
+0.015 ns at ff for core_clk, and as 0.142 to 0.157 ns and 0.061 to
 0.067 ns for cfg_clk. The difference follows the pins' load, 0.008 pF on
 core_clk and 0.043 pF on cfg_clk in the timing model. The insertion figures
 below are the late latencies of the clock report on the layout of commit
-642b496 (``make handoff``), for the earliest and the latest sink and for
+54ec6f7 (``make handoff``), for the earliest and the latest sink and for
 the registers on each interface's port paths.
 
 =========  ======  ======================================  ===========================
 Clock      Corner  Late latency, earliest to latest sink   Port registers, mean
                                                            (earliest to latest)
 =========  ======  ======================================  ===========================
-core_clk   ss      3.388 to 3.815 ns (19,487 flops and     LLR 3.566 (3.467 to 3.674),
-                   26 SRAM clock pins)                     SNR 3.611 (3.402 to 3.709)
-core_clk   ff      1.271 to 1.442 ns                       LLR 1.357 (1.318 to 1.384),
-                                                           SNR 1.385 (1.282 to 1.427)
-cfg_clk    ss                                              AXI 3.659 (3.576 to 3.696)
-cfg_clk    ff                                              AXI 1.360 (1.323 to 1.374)
-rx_fclk    ss      1.908 to 1.986 ns (56 capture flops)
-rx_fclk    ff      0.699 to 0.712 ns
+core_clk   ss      3.265 to 3.846 ns (19,582 flops and     LLR 3.596 (3.528 to 3.674),
+                   26 SRAM clock pins)                     SNR 3.506 (3.464 to 3.535)
+core_clk   ff      1.206 to 1.439 ns                       LLR 1.378 (1.311 to 1.418),
+                                                           SNR 1.352 (1.336 to 1.364)
+cfg_clk    ss                                              AXI 3.583 (3.551 to 3.614)
+cfg_clk    ff                                              AXI 1.327 (1.313 to 1.347)
+rx_fclk    ss      1.738 to 1.872 ns (56 capture flops)
+rx_fclk    ff      0.652 to 0.668 ns
 =========  ======  ======================================  ===========================
 
-The SRAM clock pins lie between 3.457 and 3.704 ns at ss and between 1.292
-and 1.369 ns at ff. The core_clk insertion of 3.815 ns at ss is within the
-4.0 ns of the specification, section 17, and the skew of 0.427 ns within
+The SRAM clock pins lie between 3.306 and 3.623 ns at ss and between 1.222
+and 1.362 ns at ff. The core_clk insertion of 3.846 ns at ss is within the
+4.0 ns of the specification, section 17, and the skew of 0.581 ns within
 its 0.6 ns.
 
 The chip's tree sees each of the core_clk and cfg_clk pins as one sink. The
 port budgets of section 5 count from the mean clock arrival at the block's
 registers, and the registers on every interface's port paths stand within
-0.25 ns of their own mean. The chip's registers that exchange data with the
-block should therefore be clocked at the port registers' latency less the
-driving cell, which is 3.53 ns (LLR), 3.57 ns (SNR) and 3.50 ns (AXI) at
-ss, and 1.34, 1.37 and 1.29 ns at ff.
+0.25 ns of their own mean. One LLR port register
+(u_llr_output.credit_return) is clocked through a clkbuf_1 of its own, which
+holds it within that spread. The chip's registers that exchange data with
+the block should therefore be clocked at the port registers' latency less
+the driving cell, which is 3.56 ns (LLR), 3.47 ns (SNR) and 3.43 ns (AXI) at
+ss, and 1.36, 1.34 and 1.26 ns at ff.
 
 4.5 Timing model against the block's timing
 -------------------------------------------
