@@ -346,38 +346,36 @@ The chip's timer reads the Liberty models of ``make handoff``
 (build/handoff/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
 arcs (min_clock_tree_path and max_clock_tree_path) are read at the pin
 transition that the constraints' driving cell gives at the model's pin
-capacitance (core_clk 0.064 ns at ss and 0.026 ns at ff, rx_fclk 0.310 and
+capacitance (core_clk 0.065 ns at ss and 0.026 ns at ff, rx_fclk 0.309 and
 0.134 ns). They compare with the block's own reports as follows.
 
 =========  ======  =====================  =====================  ===============
 Clock      Corner  Model, earliest and    Block, earliest and    Block less
                    latest (ns)            latest (ns)            model (ns)
 =========  ======  =====================  =====================  ===============
-core_clk   ss      3.191, 3.598           3.388, 3.815           +0.197, +0.217
-core_clk   ff      1.196, 1.360           1.271, 1.442           +0.075, +0.082
-rx_fclk    ss      1.595, 1.917           1.908, 1.986           +0.313, +0.069
-rx_fclk    ff      0.578, 0.693           0.699, 0.712           +0.121, +0.019
+core_clk   ss      3.074, 3.627           3.265, 3.846           +0.191, +0.219
+core_clk   ff      1.135, 1.356           1.206, 1.439           +0.071, +0.083
+rx_fclk    ss      1.434, 1.955           1.738, 1.872           +0.304, -0.083
+rx_fclk    ff      0.529, 0.720           0.652, 0.668           +0.123, -0.052
 =========  ======  =====================  =====================  ===============
 
 The model gives the nominal delay from the pin, and the block's reports add
 the driving cell and the 5% late derate of the constraints. For core_clk
-this accounts for the whole difference, since 3.598 x 1.05 + 0.039 = 3.817
-ns at ss against the 3.815 ns of the report, and 1.360 x 1.05 + 0.015 =
-1.443 ns at ff against 1.442 ns. The rx_fclk rows compare all of rx_fclk's
-registers in the model with the capture flops alone in the report, so their
-figures differ by more at the earliest sink and by less at the latest.
-cfg_clk's model range is 3.246 to 3.389 ns at ss and 1.191 to 1.247 ns at
-ff.
+this accounts for the whole difference, since 3.627 x 1.05 + 0.039 = 3.847
+ns at ss against the 3.846 ns of the report, and 1.356 x 1.05 + 0.015 =
+1.439 ns at ff against 1.439 ns. The rx_fclk rows compare all of rx_fclk's
+registers in the model with the capture flops alone in the report, so the
+model's range is the wider one at both ends. cfg_clk's model range is
+3.172 to 3.341 ns at ss and 1.167 to 1.226 ns at ff.
 
-The model states a minimum period of 9.808 ns for core_clk at ss, which is
-0.193 ns above the period of 9.615 ns. On the earlier layouts this figure
-was the period less the worst func setup slack of the hand-off SDC check.
-On this layout that check reads 0.008 ns at ss, and run
-``signoff_r13_record`` reads 0.144 ns, both at u_coef_store.cr_data[23]
-behind an SRAM read port, so the model's figure follows from neither. A
-chip timer that checks the model's minimum period therefore reports
-core_clk at ss as too fast for the block, although the block's own timing
-meets the period at both corners.
+The minimum period of each clock in a model is the period less the worst
+slack of that clock's register paths in the session that writes the model
+(flow/views.tcl), so it carries the same reconvergence pessimism removal as
+the block's own timing. For core_clk it is 9.438 ns at ss and 3.721 ns at
+ff, below the period of 9.615 ns. The hand-off checks the minimum period of
+every clock in both models against the clock's period
+(scripts/check_handoff_model.py, checks/model_ss.txt and
+checks/model_ff.txt), and both checks pass.
 
 The port arcs of the model are compared below with the same figures from
 the flat timing of the layout, which ``make clock-offset`` gives for the
@@ -385,32 +383,33 @@ worst pin of each interface. Input setup and hold are the time that data
 must be valid before and after the capturing edge at the clock pin, and
 clock to output counts from the launching edge at the clock pin. Model
 figures are read at the transitions of the sign-off driver, with a 0.020 pF
-load on outputs.
+load on outputs. Where two pins are named, the first is the worst pin at ss
+and the second at ff.
 
-=========  ===================  ========================  ======  ======  ======  ======  ======  ======
-Interface  Figure               Worst pin                 ss      ss      ss      ff      ff      ff
-                                                          model   block   diff.   model   block   diff.
-=========  ===================  ========================  ======  ======  ======  ======  ======  ======
-East       input setup          llr_ready                 1.179   1.480   +0.301  0.075   0.376   +0.301
-East       input hold           llr_ready                 2.126   2.175   +0.049  0.903   0.952   +0.049
-East       clock to out, max    llr_data[9]               7.307   7.685   +0.378  2.536   2.669   +0.133
-East       clock to out, min    llr_data[22]              5.286   5.032   -0.254  1.926   1.833   -0.093
-North      input setup          snr_ready                 1.069   1.370   +0.301  0.124   0.424   +0.300
-North      input hold           snr_ready                 2.544   2.593   +0.049  1.050   1.099   +0.049
-North      clock to out, max    snr_valid                 5.371   5.654   +0.283  1.967   2.072   +0.105
-North      clock to out, min    snr_data[15]              4.500   4.286   -0.214  1.650   1.571   -0.079
-AXI        input setup          s_axi_bready              0.826   1.229   +0.403  0.062   0.463   +0.401
-AXI        input hold           s_axi_wdata[27]           2.489   2.536   +0.047  0.982   1.031   +0.049
-AXI        clock to out, max    s_axi_rdata[11]           6.957   7.328   +0.371  2.395   2.522   +0.127
-AXI        clock to out, min    s_axi_rvalid              5.003   4.774   -0.229  1.784   1.701   -0.083
-=========  ===================  ========================  ======  ======  ======  ======  ======  ======
+=========  ===================  ==========================  ======  ======  ======  ======  ======  ======
+Interface  Figure               Worst pin                   ss      ss      ss      ff      ff      ff
+                                                            model   block   diff.   model   block   diff.
+=========  ===================  ==========================  ======  ======  ======  ======  ======  ======
+East       input setup          llr_ready                   0.764   1.065   +0.301  0.020   0.320   +0.300
+East       input hold           llr_ready                   2.062   2.112   +0.050  0.822   0.871   +0.049
+East       clock to out, max    llr_data[11], llr_data[9]   7.305   7.683   +0.378  2.538   2.671   +0.133
+East       clock to out, min    llr_data[26]                5.750   5.472   -0.278  2.078   1.977   -0.101
+North      input setup          snr_ready                   0.331   0.631   +0.300  -0.093  0.207   +0.300
+North      input hold           snr_ready                   2.002   2.051   +0.049  0.853   0.902   +0.049
+North      clock to out, max    snr_tag[0]                  5.333   5.614   +0.281  1.943   2.047   +0.104
+North      clock to out, min    snr_data[14]                4.715   4.490   -0.225  1.719   1.637   -0.082
+AXI        input setup          s_axi_wvalid                1.595   1.998   +0.403  0.399   0.800   +0.401
+AXI        input hold           s_axi_araddr[9]             2.126   2.173   +0.047  0.855   0.903   +0.048
+AXI        clock to out, max    s_axi_rdata[21]             6.589   6.944   +0.355  2.279   2.402   +0.123
+AXI        clock to out, min    s_axi_rvalid                4.889   4.666   -0.223  1.739   1.659   -0.080
+=========  ===================  ==========================  ======  ======  ======  ======  ======  ======
 
 The setup and hold arcs differ by the clock uncertainty, which the model
 leaves out (0.3 ns of setup on core_clk, 0.4 ns on cfg_clk and 0.05 ns of
 hold). No setup or hold arc asks more in the model than in the block. The
 clock-to-output arcs are nominal in the model and differ by the 5% derate,
-late or early, within 0.03 ns (7.307 x 1.05 = 7.672 ns against
-7.685 ns). The chip's timer comes to the block's own figures when it gives
+late or early, within 0.03 ns (7.305 x 1.05 = 7.670 ns against
+7.683 ns). The chip's timer comes to the block's own figures when it gives
 core_clk and cfg_clk at least the uncertainties of section 4.1 and derates
 the block's instance by 5%, as the block's constraints do. Without them the
 model is optimistic by the differences in the table. The models cover the
@@ -425,10 +424,10 @@ For the synchronous interfaces a budget counts from the mean clock arrival
 at the block's registers (section 4.4). The constraints take it from the
 sign-off command's helper (at_mean_arrival), which refers each budget to
 the register nearest that mean at every corner. On the layout of commit
-642b496 the hand-off SDC (``make handoff``) names the registers found at
-ss, u_wiener_interp.u_anchor.product_high[54] for core_clk,
-u_axi_regs.reg_points[920] for cfg_clk and
-u_core_config.sh_energy[178] for scan_clk. An input
+54ec6f7 the hand-off SDC (``make handoff``) names the registers found at
+ss, u_pilot_estimator.rec_last[27] for core_clk,
+u_axi_regs.reg_points[270] for cfg_clk and
+u_wiener_interp.u_queue.entry_inv[37] for scan_clk. An input
 budget of 4.3 ns gives the chip 4.3 ns from that mean to valid data at the
 block pin, and the block takes the rest of the period. An output budget of
 4.3 ns leaves the chip 4.3 ns from the block pin to its capturing register,
@@ -481,19 +480,19 @@ and 0.228 ns in shift (scan_in[7] at ff) in run ``signoff_r13_record`` on
 the layout of commit 642b496, and the hand-off SDC check finds no func
 hold path below 0.113 ns at ff on its own extraction (``make handoff``).
 None of that margin can be lent to the chip. From the clock pin, the block
-needs its inputs held 2.175 ns at ss and 0.952 ns at ff after the core_clk
-edge (llr_ready), 2.593 and 1.099 ns for snr_ready, and 2.536 and 1.031 ns
-after the cfg_clk edge for the AXI inputs (s_axi_wdata[27] at both
-corners, ``make clock-offset`` on the layout of commit 642b496). A chip
+needs its inputs held 2.112 ns at ss and 0.871 ns at ff after the core_clk
+edge (llr_ready), 2.051 and 0.902 ns for snr_ready, and 2.173 and 0.903 ns
+after the cfg_clk edge for the AXI inputs (s_axi_araddr[9] at both
+corners, ``make clock-offset`` on the layout of commit 54ec6f7). A chip
 register that launches into the block meets these when its clock to
 output and wire delay are at least as long as its clock comes early
 against the block's mean arrival.
 
 On outputs, the block held its data until its mean arrival plus at least
 0.297 ns (snr_data[14] at ff) in run ``signoff_r13_record`` on the layout
-of commit 642b496. From the clock pin, the outputs of that layout change
-no earlier than 5.032 ns at ss and 1.833 ns at ff after the core_clk edge
-(llr_data), 4.286 and 1.571 ns for the SNR report, and 4.774 and 1.701 ns
+of commit 54ec6f7. From the clock pin, the outputs of that layout change
+no earlier than 5.472 ns at ss and 1.977 ns at ff after the core_clk edge
+(llr_data), 4.490 and 1.637 ns for the SNR report, and 4.666 and 1.659 ns
 after the cfg_clk edge for the AXI outputs (``make clock-offset``). The
 budget counts none of that, so the chip's wire delay to its capturing
 register must cover that register's hold time and its skew against the
