@@ -263,7 +263,7 @@ routing them as a matched pair to the adjacent pins of section 3.2.
 The front end launches a symbol on every rx_fclk edge, and the symbol is
 valid at the block pins from 2.0 ns before to 2.0 ns after the next edge,
 which samples it (the specification, section 4). The block needs less than
-that window. The lane report of the layout of commit 642b496
+that window. The lane report of the layout of commit 54ec6f7
 (``make handoff``, as ``make lane-report`` writes it) gives the worst lane
 slack against that 2.0 ns window, so the window that the block needs at its
 pins is 2.0 ns less the slack on each side.
@@ -272,21 +272,21 @@ pins is 2.0 ns less the slack on each side.
 Corner  Worst setup slack           Worst hold slack            Valid before the  Valid after the
                                                                 edge, needed      edge, needed
 ======  ==========================  ==========================  ================  ================
-ss      1.035 ns (rx_i[5], rising   1.445 ns (rx_q[2], falling  0.965 ns          0.555 ns
-        and falling edge capture)   edge capture)
-ff      1.563 ns (rx_i[5], rising   1.776 ns (rx_q[2] and       0.437 ns          0.224 ns
-        edge capture)               rx_q[7], falling edge
-                                    capture)
+ss      0.880 ns (rx_i[11], rising  1.554 ns (rx_q[10],         1.120 ns          0.446 ns
+        edge capture)               falling edge capture)
+ff      1.517 ns (rx_i[11], rising  1.810 ns (rx_q[10],         0.483 ns          0.190 ns
+        edge capture)               falling edge capture)
 ======  ==========================  ==========================  ================  ================
 
 Between the package pins and the block pins, the chip may therefore shift
-any lane against rx_fclk by at most 1.035 ns later or 1.445 ns earlier, on
-either edge, out of the 2.0 ns window that the front end guarantees. The
-data delay inside the block less the clock's insertion lies between
--0.631 and -0.068 ns at ss and between -0.205 and -0.054 ns at ff, within
-the -1.0 to +0.7 ns of the specification, section 17. rx_fclk is
-asynchronous to the other clocks, so its phase against them does not
-matter.
+any lane against rx_fclk by at most 0.880 ns later or 1.554 ns earlier, on
+either edge, out of the 2.0 ns window that the front end guarantees.
+Release 1.1 allowed 1.035 ns later, so a chip that was planned for release
+1.1 must be checked again against the later bound of 0.880 ns. The data
+delay inside the block less the clock's insertion lies between -0.535 and
++0.075 ns at ss and between -0.176 and +0.011 ns at ff, within the -1.0 to
++0.7 ns of the specification, section 17. rx_fclk is asynchronous to the
+other clocks, so its phase against them does not matter.
 
 4.4 Clock insertion
 -------------------
@@ -585,34 +585,34 @@ are stopped. Capture is used on the tester but is not a signed-off mode,
 and the timing models of section 4.5 do not cover shift. Shift timing at
 the chip follows the scan budgets of section 5.
 
-The 16 chains hold all 21,273 flip-flops, as listed in the stitch report
+The 16 chains hold all 21,368 flip-flops, as listed in the stitch report
 (build/flow/reports/scan_chains.txt). Chain n runs from scan_in[n] to
 scan_out[n], and the pins of each pair stand 40.02 um apart on the south
 edge. Chain 0 starts on a falling-edge flip-flop (u_rx_capture.fall_q[11]),
 so scan_in[0] is taken at the falling edge of scan_clk and the other 15 at
 the rising edge. Lockup latches separate the clock domains on chains 0, 1
 and 2. ``make scan-sim`` shifted every chain at its length on the netlist
-of the layout of commit 642b496.
+of the layout of commit 54ec6f7 in run ``signoff_r14_record``.
 
 =====  ======  =======  ================  =================
 Chain  Flops   Lockups  scan_in x (um)    scan_out x (um)
 =====  ======  =======  ================  =================
-0      1,329   2        92.23             132.25
-1      1,330   1        316.25            356.27
-2      1,329   1        540.73            580.75
-3      1,330   0        764.75            804.77
-4      1,329   0        989.23            1,029.25
-5      1,330   0        1,213.25          1,253.27
-6      1,329   0        1,437.73          1,477.75
-7      1,330   0        1,661.75          1,701.77
-8      1,330   0        1,886.23          1,926.25
-9      1,329   0        2,110.25          2,150.27
-10     1,330   0        2,334.73          2,374.75
-11     1,329   0        2,558.75          2,598.77
-12     1,330   0        2,783.23          2,823.25
-13     1,329   0        3,007.25          3,047.27
-14     1,330   0        3,231.73          3,271.75
-15     1,330   0        3,455.75          3,495.77
+0      1,335   2        92.23             132.25
+1      1,336   1        316.25            356.27
+2      1,335   1        540.73            580.75
+3      1,336   0        764.75            804.77
+4      1,335   0        989.23            1,029.25
+5      1,336   0        1,213.25          1,253.27
+6      1,335   0        1,437.73          1,477.75
+7      1,336   0        1,661.75          1,701.77
+8      1,335   0        1,886.23          1,926.25
+9      1,336   0        2,110.25          2,150.27
+10     1,335   0        2,334.73          2,374.75
+11     1,336   0        2,558.75          2,598.77
+12     1,335   0        2,783.23          2,823.25
+13     1,336   0        3,007.25          3,047.27
+14     1,335   0        3,231.73          3,271.75
+15     1,336   0        3,455.75          3,495.77
 =====  ======  =======  ================  =================
 
 8. Power
