@@ -182,8 +182,9 @@ scan_en      1,864.15    scan shift enable
 The block takes the four clocks below. The uncertainties are those of the
 constraints (constraints/touba_demod_func.sdc and
 constraints/touba_demod_shift.sdc) and stay reserved for the clocks' own
-jitter. The offsets and windows that the chip may use are given in
-sections 4.2 and 4.3.
+jitter. Paths between core_clk and cfg_clk carry the pin offset of section
+4.2 in their uncertainty as well. The offsets and windows that the chip may
+use are given in sections 4.2 and 4.3.
 
 =========  =========  =============  =====================================================
 Clock      Period     Uncertainty,   Requirement at the block pins
@@ -209,53 +210,64 @@ slack from cfg_clk to core_clk and hold slack from core_clk to cfg_clk. An
 earlier one costs hold slack from cfg_clk to core_clk and setup slack from
 core_clk to cfg_clk.
 
-``make clock-offset`` on the layout of commit 642b496 measures the worst
+The chip may deliver the cfg_clk rising edge at its pin from 0.15 ns before
+to 0.25 ns after the core_clk rising edge at its pin (the specification,
+section 3.1). The constraints reserve that offset on every crossing path.
+Their uncertainty between the two clocks is 0.55 ns of setup in both
+directions, 0.30 ns of hold from core_clk to cfg_clk and 0.20 ns of hold
+from cfg_clk to core_clk, which is the uncertainty of section 4.1 plus
+0.25 ns on the checks that a later cfg_clk edge costs and 0.15 ns on the
+checks that an earlier one costs. Hold repair and sign-off therefore keep
+the bound.
+
+``make clock-offset`` on the layout of commit 54ec6f7 measures the worst
 register-to-register path in each direction at ss and ff, on the layout's
-own extracted parasitics. The table also gives the worst crossing path in
-the timing tables of run ``signoff_r13_record`` on the same layout, which
-extracts its own parasitics (``make interface-slack``). All figures include
-the uncertainties of section 4.1.
+own extracted parasitics. It leaves the offset out of the uncertainty, so
+its slack is the offset that the layout allows, and it fails if the layout
+allows less than 0.25 ns later or 0.15 ns earlier. The table also gives the
+worst crossing path in the timing tables of run ``signoff_r14_record`` on
+the same layout, which extracts its own parasitics and keeps the offset in
+the uncertainty (``make interface-slack``). Its slack is therefore the
+margin beyond the bound.
 
 =====================  ======  =============  =============  ============  ============
 Path                   Check   ss,            ff,            ss,           ff,
                                clock-offset,  clock-offset,  sign-off,     sign-off,
-                               642b496        642b496        642b496       642b496
+                               no offset      no offset      with offset   with offset
 =====================  ======  =============  =============  ============  ============
-cfg_clk to core_clk    setup   1.229          6.834          1.480         6.893
-cfg_clk to core_clk    hold    1.280          0.308          1.419         0.291
-core_clk to cfg_clk    setup   4.290          7.685          4.336         7.689
-core_clk to cfg_clk    hold    0.686          0.153          0.666         0.165
+cfg_clk to core_clk    setup   1.626          7.054          1.563         6.856
+cfg_clk to core_clk    hold    1.469          0.422          1.290         0.249
+core_clk to cfg_clk    setup   3.110          7.244          3.019         7.110
+core_clk to cfg_clk    hold    1.727          0.540          1.414         0.278
 =====================  ======  =============  =============  ============  ============
 
-The worst paths run from the register file into the core's host read
-data, coefficient word and shadow registers (u_axi_regs.reg_class to
-u_core_config.host_rdata, u_axi_regs.host_addr to
-u_core_config.coef_h_word, u_axi_regs.reg_points to
-u_core_config.sh_point), and from the core's status and host read data
-registers and its core_up flag back to the AXI read data
-(u_core_config.st_noise_var, u_core_config.host_rdata and
-u_core_config.core_up to u_axi_regs.s_axi_rdata). None passes through an
-SRAM. The allowed offset below takes the lesser of the two figures for each
-check, so that it holds on both extractions.
+The worst paths of ``make clock-offset`` run from the register file into
+the core's host read data and shadow registers (u_axi_regs.reg_class to
+u_core_config.host_rdata, u_axi_regs.reg_points to u_core_config.sh_point,
+u_axi_regs.wr_global to u_core_config.wr_global_q), and from the core's
+core_up flag, handshake and host read data back to the AXI slave
+(u_core_config.core_up to u_axi_regs.s_axi_rdata and u_axi_regs.host_req,
+u_core_config.host_ack and u_core_config.host_rdata to
+u_axi_regs.s_axi_rdata). None passes through an SRAM. The offset that the
+layout allows is below.
 
-=============================================  ========  ========  ========
-Offset of the cfg_clk edge against core_clk's  ss        ff        Both
-=============================================  ========  ========  ========
-cfg_clk later, at most                         0.666 ns  0.153 ns  0.153 ns
-cfg_clk earlier, at most                       1.280 ns  0.291 ns  0.291 ns
-=============================================  ========  ========  ========
+=============================================  ========  ========  ========  ========
+Offset of the cfg_clk edge against core_clk's  Bound     ss        ff        Both
+=============================================  ========  ========  ========  ========
+cfg_clk later, at most                         0.25 ns   1.626 ns  0.540 ns  0.540 ns
+cfg_clk earlier, at most                       0.15 ns   1.469 ns  0.422 ns  0.422 ns
+=============================================  ========  ========  ========  ========
 
-The chip must therefore hold the cfg_clk rising edge at its pin between
-0.291 ns before and 0.153 ns after the core_clk rising edge at its pin, at
-both corners. Both bounds are hold checks at ff. The later bound is the
-hold check from core_clk to cfg_clk on the layout's own extraction, and
-the earlier bound is the hold check from cfg_clk to core_clk on the
-sign-off run's extraction. Release 1.0 allowed 0.145 ns earlier and 0.248 ns later.
-The earlier bound is therefore wider than release 1.0's, but the later
-bound is 0.095 ns narrower, so a chip that was planned for release 1.0's
-bounds must be checked again against the later bound of 0.153 ns. Both
-bounds are met most easily by deriving the two clocks from one source and
-routing them as a matched pair to the adjacent pins of section 3.2.
+The layout meets the bound at both corners, with 0.290 ns to spare on the
+later side and 0.272 ns on the earlier side. Both of its limits are hold
+checks at ff, the later one from core_clk to cfg_clk and the earlier one
+from cfg_clk to core_clk. On the extraction of run ``signoff_r14_record``
+the same checks keep 0.278 ns beyond the later bound and 0.249 ns beyond
+the earlier one. Release 1.1 allowed 0.291 ns earlier and 0.153 ns later,
+so a chip planned for release 1.1 that puts the cfg_clk edge more than
+0.15 ns early must be checked again. Both bounds are met most easily by
+deriving the two clocks from one source and routing them as a matched pair
+to the adjacent pins of section 3.2.
 
 4.3 Receive window
 ------------------
