@@ -386,8 +386,8 @@ slack of that clock's register paths in the session that writes the model
 the block's own timing. For core_clk it is 9.438 ns at ss and 3.721 ns at
 ff, below the period of 9.615 ns. The hand-off checks the minimum period of
 every clock in both models against the clock's period
-(scripts/check_handoff_model.py, checks/model_ss.txt and
-checks/model_ff.txt), and both checks pass.
+(scripts/check_handoff_model.py, build/handoff/checks/model_ss.txt and
+model_ff.txt), and both checks pass.
 
 The port arcs of the model are compared below with the same figures from
 the flat timing of the layout, which ``make clock-offset`` gives for the
@@ -467,30 +467,30 @@ Resets            core_rst_n,           none        5.0 from the                
 The slack that the block kept inside these budgets is below, as the worst
 slack at an endpoint whose worst path starts at an input of the interface,
 or at an output of it. The figures are those of the timing tables of run
-``signoff_r13_record`` on the layout of commit 642b496, as
+``signoff_r14_record`` on the layout of commit 54ec6f7, as
 ``make interface-slack`` reads them.
 
 ================  =========  ========  ========  =======  =======
 Interface         Direction  Setup ss  Setup ff  Hold ss  Hold ff
 ================  =========  ========  ========  =======  =======
-LLR stream        in         0.304     3.585     1.013    0.262
-LLR stream        out        1.013     3.671     1.808    0.613
-SNR report        in         0.960     4.037     0.588    0.109
-SNR report        out        3.481     4.800     0.981    0.297
-AXI4-Lite         in         4.830     7.824     0.660    0.147
-AXI4-Lite         out        5.295     7.954     1.538    0.481
-Receive lanes     in         1.055     1.574     1.423    1.768
-Scan, shift mode  in         10.089    11.139    0.850    0.228
-Scan, shift mode  out        28.395    30.625    1.220    0.368
+LLR stream        in         0.854     3.699     1.022    0.314
+LLR stream        out        0.893     3.636     2.267    0.759
+SNR report        in         1.754     4.291     1.075    0.287
+SNR report        out        3.502     4.809     1.264    0.389
+AXI4-Lite         in         4.238     7.558     0.897    0.238
+AXI4-Lite         out        5.717     8.074     1.525    0.474
+Receive lanes     in         0.908     1.528     1.543    1.806
+Scan, shift mode  in         10.462    11.252    1.194    0.355
+Scan, shift mode  out        27.907    30.483    1.338    0.436
 ================  =========  ========  ========  =======  =======
 
 Hold is the margin that the chip must keep at the block's ports. Every
 input with a budget must hold its data until the block's mean clock arrival
 (the input minimum of 0.0 ns) at both corners. The block's own hold slack
-above that was as little as 0.109 ns in the func mode (snr_ready at ff)
-and 0.228 ns in shift (scan_in[7] at ff) in run ``signoff_r13_record`` on
-the layout of commit 642b496, and the hand-off SDC check finds no func
-hold path below 0.113 ns at ff on its own extraction (``make handoff``).
+above that was as little as 0.238 ns in the func mode (s_axi_araddr[9] at
+ff) and 0.355 ns in shift (scan_in[11] at ff) in run ``signoff_r14_record`` on
+the layout of commit 54ec6f7, and the hand-off SDC check finds no func
+hold path below 0.120 ns at ff on its own extraction (``make handoff``).
 None of that margin can be lent to the chip. From the clock pin, the block
 needs its inputs held 2.112 ns at ss and 0.871 ns at ff after the core_clk
 edge (llr_ready), 2.051 and 0.902 ns for snr_ready, and 2.173 and 0.903 ns
@@ -501,7 +501,7 @@ output and wire delay are at least as long as its clock comes early
 against the block's mean arrival.
 
 On outputs, the block held its data until its mean arrival plus at least
-0.297 ns (snr_data[14] at ff) in run ``signoff_r13_record`` on the layout
+0.389 ns (snr_data[14] at ff) in run ``signoff_r14_record`` on the layout
 of commit 54ec6f7. From the clock pin, the outputs of that layout change
 no earlier than 5.472 ns at ss and 1.977 ns at ff after the core_clk edge
 (llr_data), 4.490 and 1.637 ns for the SNR report, and 4.666 and 1.659 ns
