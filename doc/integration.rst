@@ -85,18 +85,18 @@ outside the outline, so the block asks for no halo of its own.
 
 The layers are used as listed below, as read from the layout's DEF. The
 wire lengths are counted by the routing check's own rule from the shapes
-and the final DEF that run ``signoff_r13_record`` wrote for the layout of
-commit 642b496. Signal routing stops at met4, and met5 carries only the
+and the final DEF that run ``signoff_r14_record`` wrote for the layout of
+commit 54ec6f7. Signal routing stops at met4, and met5 carries only the
 VDD and VSS straps.
 
 =======  ==========================================================  ============
 Layer    Use in the block                                            Signal wire
 =======  ==========================================================  ============
 li1      inside the cells, and the vias down to cell pins only       0
-met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,805 mm
-met2     signal routing, north and south pins                        2,250 mm
-met3     signal routing, clock trees, east and west pins             2,190 mm
-met4     signal routing, clock trees, vertical supply straps         1,015 mm
+met1     signal routing, supply rails (0.48 um wide, 5.44 um pitch)  2,840 mm
+met2     signal routing, north and south pins                        2,264 mm
+met3     signal routing, clock trees, east and west pins             2,230 mm
+met4     signal routing, clock trees, vertical supply straps         981 mm
          (1.6 um wide, 27.14 um pitch), SRAM supply pins
 met5     VDD and VSS straps and pins only (section 8.1)              0
 =======  ==========================================================  ============
@@ -557,7 +557,7 @@ holds the resets for 20 core_clk cycles, releases rx_rst_n, cfg_rst_n and
 core_rst_n in that order 5 core_clk cycles apart, and then resets each
 domain alone. None of the 23 control outputs was unknown in any of 442
 samples, on the RTL and on the synthesized netlist. The bench's runs
-rx_reset, core_reset and cfg_reset passed in run ``signoff_r13_record``.
+rx_reset, core_reset and cfg_reset passed in run ``signoff_r14_record``.
 
 6.3 First transfer after a reset
 --------------------------------
@@ -667,23 +667,23 @@ points, or the block's drop figure does not apply.
 -------------------------
 
 The sign-off command gives the power below for the layout of commit
-642b496, at the typical corner (tt_025C_1v80) in the func mode (run
-``signoff_r13_record``). The activity comes from the bench's workload run
+54ec6f7, at the typical corner (tt_025C_1v80) in the func mode (run
+``signoff_r14_record``). The activity comes from the bench's workload run
 (+test=workload) on the final netlist, without cell delays, with every one
-of the 557,624 pins annotated. Glitch power is therefore left out.
+of the 560,105 pins annotated. Glitch power is therefore left out.
 
 ================================  ==========
 Group                             Power
 ================================  ==========
-Clock trees                       52.6 mW
-Sequential cells                  74.4 mW
-Combinational cells               39.2 mW
+Clock trees                       52.9 mW
+Sequential cells                  75.0 mW
+Combinational cells               39.9 mW
 SRAM macros                       133.6 mW
-Total                             299.8 mW
+Total                             301.4 mW
 of which leakage                  0.19 mW
 ================================  ==========
 
-The clock trees draw 12.7 mW less than on release 1.0's layout (65.3 mW of
+The clock trees draw 12.4 mW less than on release 1.0's layout (65.3 mW of
 326.8 mW). The configuration's point and energy shadows run on clock gates
 of their own (specification, section 11.1), the leaves are clkinv_4 cells
 (section 17), and a branch that ends at most 0.45 ns early is slowed by a
@@ -700,23 +700,23 @@ is an estimate (section 9).
 The specification, section 18, limits the static IR drop to 3% per rail
 at the workload's power. That limit covers the whole way from the chip's
 supply to the block's cells, so the chip's grid and the block share it.
-Run ``signoff_r13_record`` measured the block's own share on the layout of
-commit 642b496, with ideal supplies at the feed points of section 8.2, at
-1.80 V and 300 mW.
+Run ``signoff_r14_record`` measured the block's own share on the layout of
+commit 54ec6f7, with ideal supplies at the feed points of section 8.2, at
+1.80 V and 301.4 mW.
 
 =====  ===========  ===============  ===============
 Rail   Block drop   Limit            Left for the
                                      chip
 =====  ===========  ===============  ===============
-VDD    0.20%,       3%, 54.0 mV      2.80%, 50.4 mV
-       3.6 mV
-VSS    0.23%,       3%, 54.0 mV      2.77%, 49.9 mV
-       4.1 mV
+VDD    0.20%,       3%, 54.0 mV      2.80%, 50.35 mV
+       3.65 mV
+VSS    0.23%,       3%, 54.0 mV      2.77%, 49.80 mV
+       4.20 mV
 =====  ===========  ===============  ===============
 
 The block uses at most 0.23% (VSS), so the chip's grid, bumps and package
-may drop at most 2.77% (49.9 mV) to the block's feed points on either rail
-at the block's 299.8 mW.
+may drop at most 2.77% (49.80 mV) to the block's feed points on either
+rail at the block's 301.4 mW.
 
 9. Estimates
 ============
@@ -736,6 +736,7 @@ margins.
   estimates.
 * The activity comes from a run without cell delays, so glitch power is
   not included.
-* The allowed offset of section 4.2 takes the lesser of two extractions,
-  the layout's own and the sign-off run's, which differed by up to 0.25 ns
-  on the worst crossing paths.
+* The offset that the layout allows (section 4.2) is measured on the
+  layout's own extraction. The extraction of run ``signoff_r14_record``
+  leaves up to 0.023 ns less beyond the chip's bound on the worst crossing
+  paths, and the bound holds on both.
