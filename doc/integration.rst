@@ -14,39 +14,39 @@ Touba-DEMOD integration notes
 of the kit, built with one equalizer lane (NUM_LANES = 1). Its ports,
 registers and ordering rules are in the interface document, and its
 function in the specification. The layout figures below come from the ECO
-layout of commit 642b496 (build/flow/7_eco.def, run ``r13_split``), the
-layout of release 1.1, whose core_clk tree is built by design
-(specification, section 17), through ``make eco``, ``make handoff`` and
+layout of commit 54ec6f7 (build/flow/7_eco.def, run ``r14_ports``), the
+layout of release 1.2, through ``make eco``, ``make handoff`` and
 ``make clock-offset``. The layout is built from the flow files of commit
-642b496 with the RTL of commit 271a7b8. The figures of sign-off timing,
-power, static drop and wire length come from the sign-off command's
-recorded run ``signoff_r13_record`` on the same layout. The table gives the
-make target or run behind each kind of figure.
+54ec6f7 with the RTL of commit 2d6cfe7, and its core_clk tree is built by
+design (specification, section 17). The figures of sign-off timing, power,
+static drop and wire length come from the sign-off command's recorded run
+``signoff_r14_record``, which rebuilt the same layout from a fresh clone of
+commit 54ec6f7. The table gives the make target or run behind each kind of
+figure.
 
-Release 1.1 (commit 63a9d79) was signed off on this layout by its release
-run ``signoff_r13_release``, which gave the same figures. Release 1.1 keeps
-the outline, the pins and the port budgets of release 1.0 (layout of commit
-727d0e3, run
-``signoff_release2``). Release 1.0's figures are quoted below only where
-they differ in a way that the chip must plan for.
+Release 1.2 keeps the outline, the pins and the port budgets of release 1.1
+(layout of commit 642b496, runs ``r13_split`` and ``signoff_r13_release``)
+and of release 1.0 (layout of commit 727d0e3, run ``signoff_release2``).
+The figures of the earlier releases are quoted below only where they
+differ in a way that the chip must plan for.
 
 ===========================  =================================================
 Figures                      Made by
 ===========================  =================================================
 pin table (doc/pins.csv)     ``make pin-table`` (scripts/pin_table.py)
 clock offset, port timing    ``make clock-offset`` (scripts/clock_offset.tcl),
-at the pins                  layout of commit 642b496, reports in
+at the pins                  layout of commit 54ec6f7, reports in
                              build/integration
 clock insertion, receive     ``make handoff`` (the reports of
 lane timing                  ``make clock-report`` and ``make lane-report``),
-                             layout of commit 642b496
-timing model, abstract,      ``make handoff``, layout of commit 642b496
+                             layout of commit 54ec6f7
+timing model, abstract,      ``make handoff``, layout of commit 54ec6f7
 hand-off SDC
-sign-off slack, power,       sign-off run ``signoff_r13_record``, layout of
-static drop, wire length     commit 642b496
+sign-off slack, power,       sign-off run ``signoff_r14_record``, layout of
+static drop, wire length     commit 54ec6f7
 port and crossing slack      ``make interface-slack``
 (sections 4.2 and 5)         (scripts/interface_slack.py) on the timing
-                             tables of run ``signoff_r13_record``
+                             tables of run ``signoff_r14_record``
 ===========================  =================================================
 
 The hand-off set is built by ``make handoff`` from the same layout, in
@@ -54,8 +54,8 @@ build/handoff. It contains the GDS, the abstract LEF, Liberty timing models
 at the slow (ss) and fast (ff) corners, the final netlist with and without
 power pins, SPEF at both corners, and the SDC of the functional (func) and
 scan shift (shift) modes. The clock, lane and Gray-pointer reports, a check
-of each mode's SDC and of the GDS, and a manifest with checksums
-(MANIFEST.txt) come with them.
+of each mode's SDC, of the GDS and of each timing model's minimum periods
+(section 4.5), and a manifest with checksums (MANIFEST.txt) come with them.
 
 2. Outline and layers
 =====================
