@@ -2,7 +2,7 @@
 # integration.mk : figures for chip integration from the signed layout
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-offset pin-table interface-slack
+.PHONY: clock-offset pin-table interface-slack model-arcs
 
 INTEGRATION_DIR := $(BUILD)/integration
 
@@ -57,3 +57,19 @@ interface-slack:
 	@mkdir -p $(INTEGRATION_DIR)
 	python3 scripts/interface_slack.py $(SIGNOFF_RUN_DIR) --run $(SIGNOFF_RUN) > $(INTEGRATION_DIR)/interface_slack.rst
 	@cat $(INTEGRATION_DIR)/interface_slack.rst
+
+# ==============================================================================
+# Hand-off model arcs
+# ==============================================================================
+
+# The models' clock tree and port arcs at the transitions of the sign-off
+# driver, for the comparison of the integration notes with the block's own
+# figures. It reads the hand-off set as it stands.
+MODEL_PINS ?= llr_ready llr_data[11] llr_data[9] llr_data[26] snr_ready snr_tag[0] snr_data[14] \
+              s_axi_wvalid s_axi_araddr[9] s_axi_rdata[21] s_axi_rvalid
+
+model-arcs:
+	@mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/model_arcs.py --views $(BUILD)/handoff --kit $(CELL_LIB_DIR) \
+	    $(foreach pin,$(MODEL_PINS),'$(pin)') > $(INTEGRATION_DIR)/model_arcs.txt
+	@cat $(INTEGRATION_DIR)/model_arcs.txt

@@ -42,6 +42,8 @@ lane timing                  ``make clock-report`` and ``make lane-report``),
                              layout of commit 54ec6f7
 timing model, abstract,      ``make handoff``, layout of commit 54ec6f7
 hand-off SDC
+model arcs at the sign-off   ``make model-arcs`` (scripts/model_arcs.py) on
+driver (section 4.5)         the hand-off models
 sign-off slack, power,       sign-off run ``signoff_r14_record``, layout of
 static drop, wire length     commit 54ec6f7
 port and crossing slack      ``make interface-slack``
@@ -355,7 +357,9 @@ ss, and 1.36, 1.34 and 1.26 ns at ff.
 -------------------------------------------
 
 The chip's timer reads the Liberty models of ``make handoff``
-(build/handoff/touba_demod_ss.lib and touba_demod_ff.lib). Their clock tree
+(build/handoff/touba_demod_ss.lib and touba_demod_ff.lib). ``make
+model-arcs`` (scripts/model_arcs.py) reads the model figures below from
+them. Their clock tree
 arcs (min_clock_tree_path and max_clock_tree_path) are read at the pin
 transition that the constraints' driving cell gives at the model's pin
 capacitance (core_clk 0.065 ns at ss and 0.026 ns at ff, rx_fclk 0.309 and
