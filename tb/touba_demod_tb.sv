@@ -2033,6 +2033,7 @@ module touba_demod_tb;
   // Each part of the long_stall run sends one carrier and ends with a
   // receive reset. stall_from is -1 for a part that keeps llr_ready high.
   int part_carrier [$];
+  int part_length [$];
   bit part_drops [$];
   int stall_from [$];
   int stall_to [$];
@@ -2058,10 +2059,11 @@ module touba_demod_tb;
   endfunction
 
   // Parts after the first wait in a hold
-  function automatic void open_part(int carrier, bit stalled, bit drops = 1);
+  function automatic void open_part(int carrier, bit stalled, bit drops = 1, int length = -1);
     if (part_carrier.size() != 0)
       schedule_hold();
     part_carrier.push_back(carrier);
+    part_length.push_back((length < 0) ? cfg_burst_len[carrier] : length);
     part_drops.push_back(drops);
     stall_from.push_back(stalled ? schedule.size() : -1);
   endfunction
@@ -2103,8 +2105,10 @@ module touba_demod_tb;
   // back to back at the peak, so that the second burst starts while the
   // last eight slots of the first still drain.
   //
-  // Part G sends carrier 1 alone, a 200-slot burst under llr_ready low for
-  // 108 slot times, and the slots after the stall are held to the cap.
+  // Part G sends a 200-slot burst under llr_ready low for 108 slot times on
+  // carriers 0, 1, 2 and 3 in turn, each alone, because each carrier judges
+  // the room of its own store rows. The slots after each stall are held to
+  // the cap. Carrier 2 is set to BURST_LEN 0 for its part G.
   localparam int GAP_BURSTS [6] = '{108, 111, 122, 126, 131, 20};
 
   // Part G ends its stall while the pointer is about 108 rows past the
@@ -2113,7 +2117,7 @@ module touba_demod_tb;
   // the rows of a window already released would refuse the slots near
   // rows 119 to 127 after the output has caught up.
   localparam int RELEASE_STALL = 108;
-  int release_burst = -1;
+  int release_bursts [$];
 
   task automatic build_long_stall();
     set_config(4'b0010, 4'b0010, '{2, 2, 2, 3}, '{0, 0, 16, 0}, 5'b01100);
@@ -2174,11 +2178,13 @@ module touba_demod_tb;
       close_part();
     end
 
-    open_part(1, 1);
-    release_burst = add_burst(1, 0, 200 * SLOT_SYMBOLS);
-    stream_burst(release_burst);
-    interleave_peak(1);
-    close_part(stall_from[stall_from.size() - 1] + RELEASE_STALL * slot_edges());
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      open_part(carrier, 1, 1, 0);
+      release_bursts.push_back(add_burst(carrier, 0, 200 * SLOT_SYMBOLS));
+      stream_burst(release_bursts[carrier]);
+      interleave_peak(carrier);
+      close_part(stall_from[stall_from.size() - 1] + RELEASE_STALL * slot_edges());
+    end
 
     drop_window = 1;
   endtask
@@ -2704,6 +2710,11 @@ module touba_demod_tb;
         check_drop_markers(part_carrier[p - 1]);
         wait_bursts_out(0, part_last[p - 1]);
         check_store_pointers(part_last[p - 1]);
+        if (part_length[p] != cfg_burst_len[part_carrier[p]]) begin
+          cfg_burst_len[part_carrier[p]] = part_length[p];
+          write_expect(BURST_LEN, burst_len_word(), OKAY);
+          axi_flush();
+        end
         if (part_carrier[p] != part_carrier[p - 1])
           enable_only(part_carrier[p]);
         drops_allowed = part_drops[p];
@@ -2816,29 +2827,34 @@ module touba_demod_tb;
     check_admission_cap();
     check_lone_slots();
     check_gap_cases();
-    check_release_burst();
+    check_release_bursts();
   endtask
 
-  // The stall of part G must reach the cap, or the slots after it prove
+  // Each stall of part G must reach the cap, or the slots after it prove
   // nothing
-  function automatic void check_release_burst();
-    int dropped;
-    int last;
-    dropped = 0;
-    last    = -1;
-    if (release_burst < 0) begin
-      fail("part G was not built");
-      return;
+  function automatic void check_release_bursts();
+    if (release_bursts.size() != 4)
+      fail($sformatf("part G built for %0d carriers, not 4", release_bursts.size()));
+    foreach (release_bursts[k]) begin
+      int id;
+      int carrier;
+      int dropped;
+      int last;
+      id      = release_bursts[k];
+      carrier = bursts[id].carrier;
+      dropped = 0;
+      last    = -1;
+      for (int n = 0; n < bursts[id].blocks; n++)
+        if (slot_admitted.exists(id * 512 + n) && !slot_admitted[id * 512 + n]) begin
+          dropped++;
+          last = n;
+        end
+      if (dropped == 0)
+        fail($sformatf("carrier %0d burst %0d: the stall of part G dropped no slot", carrier, id));
+      else
+        note($sformatf("part G carrier %0d: %0d slots dropped, the last of them slot %0d",
+                       carrier, dropped, last));
     end
-    for (int n = 0; n < bursts[release_burst].blocks; n++)
-      if (slot_admitted.exists(release_burst * 512 + n) && !slot_admitted[release_burst * 512 + n]) begin
-        dropped++;
-        last = n;
-      end
-    if (dropped == 0)
-      fail($sformatf("carrier 1 burst %0d: the stall of part G dropped no slot", release_burst));
-    else
-      note($sformatf("part G: %0d slots dropped, the last of them slot %0d", dropped, last));
   endfunction
 
   // Both 16-slot bursts of a part F case come out whole, and each
@@ -2914,7 +2930,7 @@ module touba_demod_tb;
     case (test_name)
       "backpressure": watchdog_us = 900.0;
       "cfg_reset":    watchdog_us = 700.0;
-      "long_stall":   watchdog_us = 4600.0;
+      "long_stall":   watchdog_us = 7000.0;
       default:        watchdog_us = 500.0;
     endcase
     release_ns   = 163.0;
