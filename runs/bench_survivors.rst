@@ -212,8 +212,8 @@ No.     Change
 
 Survivor 90 came back because one-block bursts now give their rows back,
 so part E no longer moves the pointer 12 rows a group. It is answered by
-long_stall part G (commit e10bfeb): a 200-slot burst under llr_ready low
-for 108 slot times. The ten held slots drain before the pointer passes 118
+long_stall part G: a 200-slot burst under llr_ready low for 108 slot
+times. The ten held slots drain before the pointer passes 118
 rows, and no block is lost, so after the stall only the cap may refuse a
 slot. The mutant then judges room from the rows of slot 0's window, which
 was already released, and fails with ``carrier 1 burst 1761 slot 119:
@@ -223,6 +223,23 @@ simulator the mutant already failed the earlier bench at 55.7 us, because
 it reads held rows from queue entries not yet written, so the stall length
 was chosen on a two-state build: the mutant passes at stalls of 96 and 100
 slot times and fails at 104, 108 and 112.
+
+Part G first ran on carrier 1 alone (commit e10bfeb), and the first release
+run ``signoff_r14_release_a`` still listed the mutant as a survivor,
+because the check mutates one carrier index at a time, as in section 6.
+Part G now runs on carriers 0 to 3 in turn (commit bd4ea23). A two-state
+copy of the mutant on each carrier alone fails as below, and the check's own
+draw (``make ci-bench`` at commit 7806a7b) then caught it: 28 of 30 and 18
+of 20, with 11, 26, 94 and 103 left.
+
+=======  ======================================================================
+Carrier  First failure of long_stall
+=======  ======================================================================
+0        carrier 0 burst 1761 slot 119: dropped with 9 admitted slots outstanding
+1        carrier 1 burst 1762 slot 127: dropped outside the llr_ready low time
+2        carrier 2 burst 1763 slot 119: dropped with 9 admitted slots outstanding
+3        carrier 3 burst 1764 slot 127: dropped outside the llr_ready low time
+=======  ======================================================================
 
 Survivor 94 changes nothing that the specification defines. A burst end
 can come while the closes of the one before are still out only when the

@@ -179,3 +179,17 @@ gives a core_clk insertion of 3.846 ns and a skew of 0.581 ns at ss
 of commit 54ec6f7, before long_stall part G, and five survived
 (runs/bench_survivors.rst, section 7). The record (runs/signoff.csv) now
 holds this layout's figures.
+
+5.2 Release runs
+----------------
+
+Run ``signoff_r14_release_a`` was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 609c03d, which holds
+the record, into an empty build folder, with HOME set to an empty folder and
+nothing else running, from 04:50 to 05:46 (55 min 58 s). It rebuilt the
+same layout (7_eco.def sha256 d8e2e0c84d6b4ada), passed 14 of 14 own steps,
+and ended SIGNOFF PASS with 30 checks, the record's 19 figures among them.
+Its mutant draw still left the stuck store-room term alive, since part G
+then ran on carrier 1 alone (runs/bench_survivors.rst, section 7), so the
+bench was extended and the release was run again from the commit that
+holds it.
