@@ -193,3 +193,33 @@ Its mutant draw still left the stuck store-room term alive, since part G
 then ran on carrier 1 alone (runs/bench_survivors.rst, section 7), so the
 bench was extended and the release was run again from the commit that
 holds it.
+
+Run ``signoff_r14_release`` was the same command from a fresh clone of
+commit a1bd5dc, which holds the extended bench, from 05:50 to 06:45 (54 min
+46 s), alone on the machine. It rebuilt the same layout (7_eco.def sha256
+d8e2e0c84d6b4ada), passed 14 of 14 own steps and ended as below, with every
+figure equal to the record's.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, crossings, coverage, equiv,
+         placement, antenna, grid, parasitics, electrical, slack, corners,
+         macros, constrained, clocks, sdc, exceptions, power, ir, rtl,
+         gatesim, mutants, lvs, routing, drc
+   PASS  goals        6 of 6 items passed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS touba_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant draw caught 28 of 30 and 18 of 20, with 11, 26, 94 and 103 left,
+which change nothing that the specification defines
+(runs/bench_survivors.rst, section 7). Release 1.2 is commit a1bd5dc.
+
+6. Not checked
+==============
+
+The store rule's bound of 28 rows within the llr_ready limit is derived in
+specification 7.4 and exercised by long_stall parts E, F and G; it is not
+proved. The allowed cfg_clk offset is measured on the layout's own
+extraction and on the sign-off run's, and the chip's own clock distribution
+is not modelled. The timing model's minimum period comes from the view
+session's extraction, which read within 0.02 ns of the flow's.
