@@ -160,3 +160,24 @@ fan-in check among them.
 
 Its 7_eco.def equals that of runs ``signoff_r13_record`` and
 ``signoff_r13_release`` (sha256 78fc8cfda73a4303). Run ``ci_clean_clone_7``.
+
+
+9. Clean clone of commit eb74501
+================================
+
+``.ci/run`` with an empty HOME from a clean clone of commit eb74501 (release
+1.2 with its README) passed all seven steps in 11 min 9 s.
+
+.. code-block:: text
+
+   === ci-bench: PASS (236 s)
+   === ci-flow: PASS (285 s)
+   === reset-fanin: PASS (0 s)
+   === check-floorplan: PASS (9 s)
+   === ci-early: PASS (85 s)
+   === route-check: PASS (4 s)
+   === ci-equiv: PASS (48 s)
+   7 passed, 0 failed
+
+Its 7_eco.def equals that of runs ``signoff_r14_record`` and
+``signoff_r14_release`` (sha256 d8e2e0c84d6b4ada). Run ``ci_clean_clone_8``.
