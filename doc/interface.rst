@@ -88,9 +88,10 @@ edge at which valid and ready are both high, and a presented word, with its
 tag, does not change until it moves. Valid may rise without waiting for ready.
 Every admitted slot of a carrier gives 124 data words in symbol order, and
 every dropped slot gives one drop marker (llr_tag[2] high, llr_data zero) in
-its place, up to 65,535 dropped slots between two admitted slots of a carrier;
-later drops in such a run give no marker. The order between carriers is free. An SNR report is sent for each
-burst that had at least one complete pilot block. Both valid outputs are low
+its place, unless 65,535 dropped slots of the carrier that follow its last
+admitted slot are still waiting for their markers; such a slot gives none.
+The order between carriers is free. An SNR report is sent for each burst that
+had at least one complete pilot block. Both valid outputs are low
 while the core domain is in reset.
 
 4. Register map

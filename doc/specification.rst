@@ -482,10 +482,11 @@ admitted, the next burst's first block is written at the row after the last
 block of the burst's newest admitted window, and if the burst admitted no
 slot at all, at the burst's own first row. Otherwise it follows the burst's
 last block. A burst uses rows only for blocks that its admitted slots need:
-at most one more than it admitted, and none if it admitted no slot, as with
-a burst of one pilot block. With each burst-end close the estimator names
-the row where the carrier's next burst begins, so that the interpolator
-reads that burst's blocks 0 to 7 from it while it waits for the burst.
+with no slot refused or aborted, at most one more than it admitted, and none
+if it admitted no slot, as with a burst of one pilot block. With each
+burst-end close the estimator names the row where the carrier's next burst
+begins, so that the interpolator reads that burst's blocks 0 to 7 from it
+while it waits for the burst.
 
 A queued slot whose window is not yet in the interpolator's window registers
 reads it from the pilot store later (8.2), however long the drain waits. The
@@ -542,9 +543,9 @@ queued. A close of a dropped slot adds to that count. A close of an admitted
 slot takes the count as the number of drop markers to emit before it, and
 clears it. When the queue is empty, pending drops are emitted at once. The
 count and the number of markers owed to each queued slot are 16 bits, like
-SLOT_DROPS. They saturate at 65,535 dropped slots between two admitted ones,
-which takes a stall of at least 5.2 ms at 50 Msym/s, when every dropped slot
-is a burst of one pilot block.
+SLOT_DROPS. They saturate at 65,535, and a dropped slot that finds the count
+at 65,535 gives no marker; that takes a stall of at least 5.2 ms at 50 Msym/s,
+when every dropped slot is a burst of one pilot block.
 
 8.2 Window
 ----------

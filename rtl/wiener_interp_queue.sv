@@ -102,8 +102,8 @@ module wiener_interp_queue (
   logic [3:0] count_drop;
   logic [3:0] take_drop;
 
-  // The count saturates at 65,535 drops between two queued slots, the range
-  // of SLOT_DROPS
+  // The count of drops still owed a marker saturates at 65,535, the range of
+  // SLOT_DROPS; a drop that finds it there gives no marker
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       count_drop[c] = cl_valid & cl_dropped & (cl_carrier == 2'(c)) & (pending[c] != 16'hffff);
