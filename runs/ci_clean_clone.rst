@@ -181,3 +181,25 @@ Its 7_eco.def equals that of runs ``signoff_r13_record`` and
 
 Its 7_eco.def equals that of runs ``signoff_r14_record`` and
 ``signoff_r14_release`` (sha256 d8e2e0c84d6b4ada). Run ``ci_clean_clone_8``.
+
+10. Clean clone of commit 72f95f3
+=================================
+
+``.ci/run`` with an empty HOME from a clean clone of commit 72f95f3 (release
+1.2 with the corrected interface 3 and specification 7.4 and 8.1) passed all
+seven steps in 13 min 1 s.
+
+.. code-block:: text
+
+   === ci-bench: PASS (256 s)
+   === ci-flow: PASS (353 s)
+   === reset-fanin: PASS (1 s)
+   === check-floorplan: PASS (8 s)
+   === ci-early: PASS (96 s)
+   === route-check: PASS (6 s)
+   === ci-equiv: PASS (58 s)
+   7 passed, 0 failed
+
+Its ECO stage ended at setup 0.178 ns and hold 0.120 ns, and its 7_eco.def
+equals that of runs ``signoff_r14_record`` and ``signoff_r14_release``
+(sha256 d8e2e0c84d6b4ada). Run ``ci_clean_clone_9``.

@@ -76,3 +76,4 @@ signoff_r14_record,signoff,1,0.278,,0.109,,0,4816072,120196
 signoff_r14_release_a,signoff,1,0.278,,0.109,,0,4816072,120196
 signoff_r14_release,signoff,1,0.278,,0.109,,0,4816072,120196
 ci_clean_clone_8,eco,1,0.178,0.000,0.120,,0,4816072,120196
+ci_clean_clone_9,eco,1,0.178,0.000,0.120,,0,4816072,120196
